@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and worked concrete cases through it. A
+second review of the plan followed with four more cases (R2-1 to R2-4), and
+writing the specification turned up a few more (S-1 to S-4). Each row gives the
+failing case as it stood in the plan, the fix now in ``plan.rst`` and
+``interface.rst``, and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The clk side acknowledges a read, the first ``cfg_clk`` synchronizer
+       stage takes the acknowledge, then ``rst_n`` alone asserts. The
+       acknowledge still reaches ``cfg_ack`` with cleared read data while the
+       logic behind the port is in reset.
+     - serious
+     - ``rst_n`` has its own synchronizer on ``cfg_clk``. While it is asserted
+       the ``cfg_clk`` side returns from busy to idle, clears its acknowledge
+       synchronizer and starts no request, and the held request is performed
+       once the reset ends.
+     - bench ``resets`` (``rst_n`` at every ``clk`` offset over three
+       ``cfg_clk`` cycles after the acknowledge, read and write); the
+       crossings check on the netlist
+   * - DR-2
+     - A steer write lands during a loop-triggered refresh after its channel
+       was read. Ignored, the tile keeps a stale delay; queued, the last
+       channel reaches the correlator 23 to 26 cycles after the base change.
+     - serious
+     - One engine per beam and table. A change sets the engine's count back to
+       eight and the rotation continues (R2-3), so every channel is reloaded
+       within eight edges of every change.
+     - bench ``refresh`` (writes at offsets 0 to 8 into a loop refresh, a loop
+       update into a port refresh, both loops on)
+   * - DR-3
+     - Registers with a synchronous reset and an enable are left ungated by
+       Yosys, or keep their old value after reset if the gate follows the
+       enable alone.
+     - serious
+     - Such registers take (load or reset) as their enable with the reset
+       value on the data input. Register-file entries hold no reset.
+     - four-state reset simulation on the synthesized and final netlists;
+       gated and ungated register counts from synthesis; ``equiv`` and
+       ``gatesim``
+   * - DR-4
+     - With the loop stopped, weights written after the steer values trigger
+       no refresh, so the node adds zero indefinitely.
+     - serious
+     - A write of any ``WEIGHT[.][b]`` is a change of beam ``b``.
+     - bench ``coefficients`` (weights written last; one weight changed in
+       mid-traffic)
+   * - DR-5
+     - An upstream offset beyond the fine range keeps the error's sign, and
+       ``BASE`` climbs to +8191 and wraps to -8192.
+     - minor
+     - ``BASE`` is clamped to the range beyond which every channel of the beam
+       is clamped, and ``LOOP_STATUS`` flags it.
+     - bench ``loop_limit``
+   * - DR-6
+     - The kit's SRAM model ORs a write into the old word and starts unknown,
+       so the delay line returns old OR new after its first wrap.
+     - serious
+     - The project's own models overwrite and give read data only in the cycle
+       after a read; they are the macro models in both sign-off
+       configurations.
+     - bench ``workload`` and ``limits`` (past two wraps at ``COMMON`` 0 and
+       511, a tap word rewritten with fewer bits set)
+   * - DR-7
+     - Rotating the SRAMs to face the spine turns their M4 supply rails
+       vertical, parallel to the M5 straps, so their supplies stay
+       unconnected, and rotated macros do not fit the centre column.
+     - serious
+     - The SRAMs stay upright (R0 or MY) in stacks with pin channels of about
+       5 um; M5 straps cross their M4 rails.
+     - CI floorplan check; the top's run through global placement;
+       ``signoff run --early`` on the placed top
+   * - DR-8
+     - The 1% and 2% split of the 3% IR budget does not match where the drop
+       arises: the top's share cannot close with feeds at the bumps alone.
+     - serious
+     - 0.5% in the tile and 2.5% in the top, the top fed along its M9 straps at
+       most 40 um apart with points over the SRAM stacks.
+     - ``signoff`` ir at each level; the project's sum of both drops against
+       3%
+   * - DR-9
+     - The chain stage registered ``up_sum`` only at the two edges, so one
+       cycle carried 390 um of wire and a saturating add.
+     - minor
+     - The add is registered at the centre; the path takes three registers.
+     - flat timing at SS on ``up_sum`` to ``dn_sum``; bench latency check
+   * - R2-1
+     - Each reset synchronizer asserts asynchronously and its output feeds
+       synchronous resets. A reset that falls just before a ``clk`` edge
+       reaches some ``dn_sum`` registers in time and others late, and the
+       downstream chip sees a partly cleared sum marked valid.
+     - serious
+     - Every synchronizer is followed by two registers without reset, so the
+       reset reaches the logic at a clock edge when it starts as well as when
+       it ends; ``test_mode`` still bypasses it.
+     - bench ``resets`` (``dn_valid`` and ``dn_sum`` clear together); timing
+       of the reset nets as ordinary paths
+   * - R2-2
+     - A short ``rst_n`` pulse while ``cfg_ack`` is high and ``cfg_req`` held
+       clears the acknowledge, and the port then repeats the finished access;
+       its late acknowledge can be taken for the host's next request.
+     - serious
+     - The ``done`` state holds ``cfg_ack`` through ``rst_n`` until
+       ``cfg_req`` falls, and no request is launched before the acknowledge
+       has fallen.
+     - bench ``handshake``
+   * - R2-3
+     - A change at edge 7 of a refresh restarted it at channel 0, so the last
+       channel reached the correlator 25 cycles after the base update.
+     - serious
+     - The rotation continues and only the count returns to eight.
+     - bench ``refresh``; model test of the rotation
+   * - R2-4
+     - The top's IR analysis had no current for the eight tiles, which hold
+       most of the cells, so it could pass with a third of the real load.
+     - serious
+     - Each tile draws the power of its own signed-off run at the workload's
+       activity, at its M5 supply pins; a tile with no current fails.
+     - ``signoff`` ir at the top with the tile runs' power (not yet run)
+   * - S-1
+     - The weight stage's largest output is 16384, so its saturation can never
+       act, and a test of it cannot exist.
+     - note
+     - The specification says so; the saturation stays and is proved inactive
+       rather than tested.
+     - coverage exclusion with this reason
+   * - S-2
+     - After ``rst_n`` the delay lines and register files hold samples from
+       before the reset, or unknown SRAM contents after power-up.
+     - minor
+     - Samples taken before the top leaves reset count as zero in the delay
+       lines; the node's output is unspecified for 48 cycles after
+       ``dn_valid`` rises, while the register files refill.
+     - bench ``resets``; four-state reset simulation
+   * - S-3
+     - A ``COMMON`` write moves the delay line's read point between the two
+       samples of a word, so for a few cycles no sample sequence is exact.
+     - minor
+     - Seven samples after the access edge are unspecified.
+     - bench ``limits``
+   * - S-4
+     - The loop's clamp bounds come from all eight ``STEER`` values of a beam,
+       and a steer write can land while an update is in flight.
+     - minor
+     - The bounds are those standing after edge ``j + 2`` of the update at
+       ``j + 6``.
+     - bench ``refresh``; model tests
