@@ -134,9 +134,9 @@ their ``+test=`` argument.
      - The weight stage's largest output is 16384, so its saturation can never
        act, and a test of it cannot exist.
      - note
-     - The specification says so; the saturation stays and is proved inactive
-       rather than tested.
-     - coverage exclusion with this reason
+     - The specification says so, and the RTL has no clipping logic in that
+       stage; the result is the same bit for bit.
+     - bench ``saturation`` (largest weighted values, both signs)
    * - S-2
      - After ``rst_n`` the delay lines and register files hold samples from
        before the reset, or unknown SRAM contents after power-up.

@@ -62,8 +62,12 @@ For one beam of one channel, with taps ``h[k]``, samples ``x[k]`` and weight
   ``yq = SAT(RNE(vi wq + vq wi, 5), 16)`` (Q3.17 before rounding).
 
 The interpolator saturates whenever the filter's gain exceeds one. The weight
-stage cannot: its largest magnitude is ``2 x 512 x 512 / 2^5 = 16384``, so its
-saturation is written but never active.
+stage cannot: its largest magnitude is ``2 x 512 x 512 / 2^5 = 16384``, so the
+``SAT`` in its formula never acts and the RTL has no clipping logic there.
+
+The interpolator has ``TAPS = 5`` taps. The requirements allow 3 to 5, and
+trial synthesis (``runs/``) put every length below the tile's estimate of
+27,000 cells, so the longest was taken.
 
 Delay
 -----
@@ -129,8 +133,8 @@ Each beam has one engine: a channel pointer ``ch`` (0 to 7) and a count
 A ``TAP_WRITE[b]`` takes the table at its access edge and the engine skips
 that read. After a change at edge ``W`` every channel is read at one of the
 edges ``W + 1`` to ``W + 8``, with the values that stand after ``W``, so no
-change can hold off another channel's update. The pointer returns to zero
-only on ``rst_n``, so which channel is read first after a change depends on
+change can hold off another channel's update. The pointer is zero after
+``rst_n`` and returns to zero only then, so which channel is read first after a change depends on
 the refreshes before it; the outputs do not, once every channel has been
 reloaded. The first set loaded after
 ``rst_n`` is all zero in every tile (taps, offset and weight), so the node adds
@@ -156,7 +160,9 @@ lags the upstream sum, so a positive error shortens the delay.
 
 Sample ``j`` *counts* when ``v[j]`` is 1 and ``LOOP_CTRL[b].ENABLE`` was 1 in
 the cycle that ends at edge ``j``. A write of ``LOOP_CTRL[b]`` at edge ``W``
-discards samples up to ``j = W`` and starts a new window. When the window
+discards samples up to ``j = W``, drops a completed window whose update would
+come after ``W``, and starts a new window. An update due at ``W`` itself still
+happens. When the window
 holds ``2^K`` counted samples, ``K = 6 + KSEL``, the last one being ``j``, the
 accumulated sum ``E`` of their errors is applied at edge ``j + 6``, provided
 that ``ENABLE`` is 1 in the cycle before that edge:
@@ -213,7 +219,9 @@ The ``cfg_clk`` side has four states:
      - 0
      - the synchronized acknowledge is low: to idle
 
-``cfg_rst_n`` returns the side to idle. Because ``done`` holds ``cfg_ack``
+``cfg_rst_n`` returns the side to idle and clears its acknowledge
+synchronizer and read-data register, as the ``cfg_clk`` copy of ``rst_n``
+does for the latter two. Because ``done`` holds ``cfg_ack``
 through ``rst_n`` until the host drops its request, a finished access is never
 repeated, and because ``idle`` waits for the synchronized acknowledge to be
 low, an old acknowledge is never taken for a new request.

@@ -314,6 +314,8 @@ class DbfModel:
             loop.enable = data & 1
             loop.ksel = (data >> 8) & 7
             loop.shift = (data >> 16) & 0x3F
+            # a window completed earlier but not yet applied is dropped too
+            loop.pending = [entry for entry in loop.pending if entry[0] <= edge]
             loop.count = 0
             loop.accumulator = 0
             loop.accumulator_known = True
@@ -552,8 +554,8 @@ class DbfModel:
                     loop.accumulator = 0
                     loop.accumulator_known = True
 
-        # Update due at this edge. A LOOP_CTRL write clears only the window in
-        # progress, so a window that was already complete still lands here.
+        # Update due at this edge. It lands even on the edge of a LOOP_CTRL
+        # write, which drops only what is still in flight after it.
         applied = False
         for entry in [entry for entry in loop.pending if entry[0] == n]:
             loop.pending.remove(entry)

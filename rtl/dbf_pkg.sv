@@ -2,7 +2,7 @@
 package dbf_pkg;
 
   // interpolator length, 3 to 5
-  localparam int TAPS = 4;
+  localparam int TAPS = 5;
 
   localparam int CHANNELS = 8;
   localparam int BEAMS = 2;

@@ -2,6 +2,7 @@
 """Write the dbf_top replay vectors of this folder from the reference model."""
 
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -16,7 +17,8 @@ from model.dbf_model import (  # noqa: E402
 
 COMMAND = "python3 tests/cases/gen_vectors.py"
 HERE = Path(__file__).resolve().parent
-TAPS = 4
+PACKAGE = ROOT / "rtl" / "dbf_pkg.sv"
+TAPS = int(re.search(r"localparam int TAPS = (\d+);", PACKAGE.read_text())[1])
 SETTLE = 200
 
 # Idle edges between two accesses. Every refresh must finish before the next
