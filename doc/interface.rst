@@ -220,8 +220,12 @@ request is launched at ``C``. In a zero-delay simulation in which no ``clk``
 edge coincides with a ``cfg_clk`` edge, the access is performed at the third
 rising edge of ``clk`` after ``C`` (called the *access edge* below): a write
 changes its register at that edge, and a read takes the register's value as
-it stands just before it. In silicon the synchronizer may add one ``clk``
-cycle.
+it stands just before it. ``cfg_ack`` rises at the sixth rising edge of
+``cfg_clk`` after ``C``: the acknowledge crosses back through two registers and
+must then stand for three more edges (see Resets). Once the block sees
+``cfg_req`` low at a ``cfg_clk`` edge ``D`` with ``cfg_ack`` high, ``cfg_ack``
+falls at edge ``D + 3``. In silicon each synchronizer may add one cycle of its
+clock to these figures.
 
 Register map
 ^^^^^^^^^^^^

@@ -3,9 +3,8 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/dbf_top/1_synth.v"
-odb = "build/dbf_top/6_final.odb"
-gds = "build/dbf_top/6_final.gds"
+synth = "build/dbf_top/synth.v"
+odb = "build/dbf_top/placed.odb"
 
 [[mode]]
 name = "func"
@@ -25,9 +24,8 @@ model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "dbf_tile"
-lef = "build/dbf_tile/dbf_tile.lef"
-gds = "build/dbf_tile/6_final.gds"
-lib = { slow = "build/dbf_tile/dbf_tile_slow.lib", fast = "build/dbf_tile/dbf_tile_fast.lib", typical = "build/dbf_tile/dbf_tile_typical.lib" }
+lef = "build/dbf_tile/views/dbf_tile.lef"
+lib = { slow = "build/dbf_tile/views/dbf_tile_slow.lib", fast = "build/dbf_tile/views/dbf_tile_fast.lib", typical = "build/dbf_tile/views/dbf_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -38,9 +36,60 @@ reason = "the top's own chains are stitched by location after global placement"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
 reason = "asynchronous resets, each with its synchronizer on every clock that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_host.req_level", "u_regs.ack_level"]
+reason = "request and acknowledge levels of the register port, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port_host.req_addr", "u_port_host.req_write", "u_port_host.req_wdata", "u_regs.rdata_held"]
+reason = "held while the request or acknowledge level that qualifies them is high"
 
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# drivers and loads
+[[timing.port]]
+name = ["clk", "cfg_clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rst_n", "cfg_rst_n", "sample_*", "up_*", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "test_mode", "scan_en", "scan_in*"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["dn_*", "cfg_ack", "cfg_rdata*", "scan_out*"]
+load_ff = 10
+
+# scan ports, and the shift mode's copies of the port budgets
+[[timing.port]]
+name = ["sample_*", "up_*", "scan_in*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["dn_*", "scan_out*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]

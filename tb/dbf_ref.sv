@@ -16,7 +16,8 @@ module dbf_ref (
   input logic [79:0] dn_sum,
   input logic        dn_valid,
   input logic        cfg_ack,
-  input logic [31:0] cfg_rdata
+  input logic [31:0] cfg_rdata,
+  input logic        test_mode
 );
 
   localparam int CHANNELS = 8;
@@ -435,7 +436,7 @@ module dbf_ref (
     clear_1 = rst_clear ? 1'b0 : rst_stage1;
     clear_2 = rst_clear ? 1'b0 : rst_stage2;
     rst_tile = rst_top;
-    rst_top = rst_stage4;
+    rst_top = test_mode ? rst_n : rst_stage4;
     rst_stage4 = rst_stage3;
     rst_stage3 = clear_2;
     rst_stage2 = clear_1;
@@ -912,27 +913,29 @@ module dbf_ref (
   bit sample_reset_ever = 0;
   bit cfg_armed = 0;
   int state = 0;
-  int state_before = 0;
   bit req_before = 0;
   int req_rise_edge = 0;
-  int req_fall_edge = 0;
   int quiet_from = 0;
   int launch_edge = 0;
   int drain_edge = 0;
-  bit reset_since_done = 0;
-  bit ack_before = 0;
+  int ack_edge = 0;
+  bit ack_new = 0;
+  bit reset_in_done = 0;
   bit [31:0] expect_rdata = 0;
   bit expect_rdata_known = 0;
   int launches = 0;
   int acks = 0;
-  int acks_before_reset = 0;
   int ack_delay_max = 0;
   int acks_after_pin_reset = 0;
+  int acks_raced = 0;
+  int drains_after_reset = 0;
   bit pin_reset_in_flight = 0;
+  int pin_reset_edge = 0;
 
   always @(negedge rst_n) begin
     if (state == BUSY) begin
       pin_reset_in_flight = 1;
+      pin_reset_edge = cfg_edges;
     end
   end
 
@@ -940,6 +943,18 @@ module dbf_ref (
     return !cfg_rst_n || own_clear || !own_stage1 || !own_stage2 || !own_stage3 || !own_stage4;
   endfunction
 
+  function automatic string state_name(input int value);
+    case (value)
+      IDLE: return "idle";
+      BUSY: return "busy";
+      DONE: return "done";
+      default: return "drain";
+    endcase
+  endfunction
+
+  // The port state follows the interface's edges exactly: launch at C,
+  // cfg_ack up at C + 6 unless the cfg_clk copy of rst_n is seen at or
+  // before that edge, and down at D + 3 once cfg_req is seen low at D.
   task automatic cfg_edge();
     bit clear_1;
     bit clear_2;
@@ -947,8 +962,8 @@ module dbf_ref (
 
     cfg_edges++;
 
-    // rst_n and cfg_rst_n synchronizers on cfg_clk
-    sample_reset_seen = !port_stage4;
+    // rst_n and cfg_rst_n synchronizers on cfg_clk, bypassed in test_mode
+    sample_reset_seen = test_mode ? !rst_n : !port_stage4;
     clear_1 = cfg_rst_clear ? 1'b0 : port_stage1;
     clear_2 = cfg_rst_clear ? 1'b0 : port_stage2;
     port_stage4 = port_stage3;
@@ -957,7 +972,7 @@ module dbf_ref (
     port_stage1 = rst_n;
     cfg_rst_clear = 0;
 
-    port_reset_seen = !own_stage4;
+    port_reset_seen = test_mode ? !cfg_rst_n : !own_stage4;
     clear_1 = own_clear ? 1'b0 : own_stage1;
     clear_2 = own_clear ? 1'b0 : own_stage2;
     own_stage4 = own_stage3;
@@ -975,21 +990,18 @@ module dbf_ref (
     if (req && !req_before) begin
       req_rise_edge = cfg_edges;
     end
-    if (!req && req_before) begin
-      req_fall_edge = cfg_edges;
-    end
     req_before = req;
     if (sample_reset_seen || port_reset_seen) begin
       quiet_from = cfg_edges + 1;
     end
 
-    state_before = state;
+    ack_new = 0;
     if (port_reset_seen) begin
       state = IDLE;
     end else begin
       case (state)
-        // The synchronized acknowledge is taken as low here. The port only
-        // reaches idle with it low, or out of a reset long enough to flush it.
+        // The synchronized acknowledge is low whenever the port is idle: it
+        // leaves drain only with it low, and a reset clears it.
         IDLE: begin
           if (req && !sample_reset_seen) begin
             state = BUSY;
@@ -1008,20 +1020,34 @@ module dbf_ref (
         BUSY: begin
           if (sample_reset_seen) begin
             state = IDLE;
+          end else if (cfg_edges == launch_edge + 6) begin
+            state = DONE;
+            ack_new = 1;
+            ack_edge = cfg_edges;
+            reset_in_done = 0;
           end
         end
         DONE: begin
+          if (sample_reset_seen) begin
+            reset_in_done = 1;
+          end
           if (!req) begin
             state = DRAIN;
             drain_edge = cfg_edges;
           end
         end
         default: begin
+          if (sample_reset_seen) begin
+            reset_in_done = 1;
+          end
+          if (cfg_edges == drain_edge + 3) begin
+            state = IDLE;
+            if (reset_in_done) begin
+              drains_after_reset++;
+            end
+          end
         end
       endcase
-    end
-    if (sample_reset_seen) begin
-      reset_since_done = 1;
     end
   endtask
 
@@ -1030,11 +1056,9 @@ module dbf_ref (
   end
 
   task automatic cfg_observe();
+    bit expect_ack;
     bit rose;
-    bit fell;
-    rose = cfg_ack && !ack_before;
-    fell = !cfg_ack && ack_before;
-    ack_before = cfg_ack;
+    rose = cfg_ack === 1'b1 && ack_new;
     if (!cfg_armed) begin
       return;
     end
@@ -1043,66 +1067,80 @@ module dbf_ref (
       return;
     end
 
-    // The port sees rst_n only through its synchronizer, so an acknowledge
-    // may still reach the host after rst_n has fallen at the pin. Where the
-    // acknowledge and rst_n reach the port state at the same edge, either
-    // order is accepted and the data is checked as usual.
-    if (rose) begin
-      if (state_before == BUSY && !port_reset_seen && access_done && access_performed
-          && cfg_edges >= access_cfg_edge + 3) begin
-        if (state == IDLE) begin
-          acks_before_reset++;
-        end
-        if (pin_reset_in_flight) begin
-          acks_after_pin_reset++;
-        end
-        state = DONE;
-        acks++;
-        if (trace_updates) begin
-          $display("ack of %03h: launch cfg edge %0d, access clk edge %0d, ack cfg edge %0d at clk edge %0d",
-                   access_addr, launch_edge, access_edge, cfg_edges, edge_count);
-        end
-        reset_since_done = 0;
-        expect_rdata = access_write ? 32'd0 : access_value;
-        expect_rdata_known = access_value_known;
-        if (access_id_read) begin
-          if (cfg_rdata[31:16] == 16'h5DBF && cfg_rdata[15:0] >= 3 && cfg_rdata[15:0] <= 5) begin
-            set_taps(int'(cfg_rdata[15:0]));
-            expect_rdata = cfg_rdata;
-          end else begin
-            fail($sformatf("ID reads %08h", cfg_rdata));
-          end
-        end
-        if (cfg_edges - (req_rise_edge > quiet_from ? req_rise_edge : quiet_from) > ack_delay_max) begin
-          ack_delay_max = cfg_edges - (req_rise_edge > quiet_from ? req_rise_edge : quiet_from);
-        end
-      end else if (!access_done || !access_performed) begin
-        fail("cfg_ack rose but no access has been performed for this request");
-      end else begin
-        fail($sformatf("cfg_ack rose at cfg edge %0d, before the acknowledge of the access (clk edge %0d) can have crossed",
-                       cfg_edges, access_edge));
-      end
-    end else if (fell) begin
-      if (port_reset_seen || port_reset_pending()) begin
-        state = IDLE;
-      end else if (state == DRAIN && (cfg_edges >= drain_edge + 3 || reset_since_done)) begin
-        state = IDLE;
-      end else begin
-        fail($sformatf("cfg_ack fell in port state %0d", state));
-      end
-    end else if (cfg_ack && state != DONE && state != DRAIN) begin
-      fail($sformatf("cfg_ack high in port state %0d", state));
-    end else if (!cfg_ack && (state == DONE || state == DRAIN)) begin
-      fail($sformatf("cfg_ack low in port state %0d", state));
+    // cfg_rst_n may clear cfg_ack at any of the three edges before the port
+    // sees it
+    expect_ack = state == DONE || state == DRAIN;
+    if (expect_ack && !cfg_ack && port_reset_pending()) begin
+      state = IDLE;
+      expect_ack = 0;
     end
 
-    if (state == BUSY && cfg_edges >= (req_rise_edge > quiet_from ? req_rise_edge : quiet_from) + 11) begin
-      fail("no cfg_ack within 12 cfg_clk cycles of cfg_req");
+    // rst_n clears the acknowledge synchronizer, and the interface fixes
+    // D + 3 only for the plain drain, so after rst_n in done or drain cfg_ack
+    // may fall from D + 1 on
+    if (state == DRAIN && !cfg_ack && reset_in_done) begin
       state = IDLE;
+      expect_ack = 0;
+      drains_after_reset++;
     end
-    if (state == DRAIN && cfg_edges >= req_fall_edge + 5) begin
-      fail("cfg_ack still high 6 cfg_clk cycles after cfg_req fell");
-      state = IDLE;
+
+    if (cfg_ack !== expect_ack) begin
+      if (expect_ack && ack_new) begin
+        fail($sformatf("cfg_ack low at cfg edge %0d, expected up at launch edge %0d + 6 (access %03h)", cfg_edges,
+                       launch_edge, access_addr));
+      end else if (expect_ack && state == DRAIN) begin
+        fail($sformatf("cfg_ack low at cfg edge %0d, cfg_req seen low at %0d, expected down at %0d", cfg_edges,
+                       drain_edge, drain_edge + 3));
+      end else if (state == DRAIN || (state == IDLE && cfg_edges == drain_edge + 3)) begin
+        fail($sformatf("cfg_ack high at cfg edge %0d, cfg_req seen low at %0d, expected down at %0d", cfg_edges,
+                       drain_edge, drain_edge + 3));
+      end else if (state == BUSY) begin
+        fail($sformatf("cfg_ack high at cfg edge %0d in busy, launched at %0d, due at %0d", cfg_edges, launch_edge,
+                       launch_edge + 6));
+      end else begin
+        fail($sformatf("cfg_ack %b at cfg edge %0d in port state %s (launch %0d, rst_n seen %b)", cfg_ack, cfg_edges,
+                       state_name(state), launch_edge, sample_reset_seen));
+      end
+      // follow the design so that one fault is reported once
+      if (cfg_ack && (state == BUSY || state == IDLE)) begin
+        state = DONE;
+        ack_new = 1;
+        reset_in_done = 0;
+      end else if (!cfg_ack) begin
+        state = IDLE;
+      end
+    end
+
+    if (rose) begin
+      if (!access_done || !access_performed) begin
+        fail($sformatf("bench: cfg_ack due at cfg edge %0d but the access of launch %0d was not performed", cfg_edges,
+                       launch_edge));
+      end
+      if (pin_reset_in_flight) begin
+        acks_after_pin_reset++;
+        if (pin_reset_edge >= launch_edge + 3) begin
+          acks_raced++;
+        end
+      end
+      acks++;
+      if (trace_updates) begin
+        $display("ack of %03h: launch cfg edge %0d, access clk edge %0d, ack cfg edge %0d at clk edge %0d",
+                 access_addr, launch_edge, access_edge, cfg_edges, edge_count);
+      end
+      expect_rdata = access_write ? 32'd0 : access_value;
+      expect_rdata_known = access_value_known;
+      if (access_id_read) begin
+        if (cfg_rdata[31:16] == 16'h5DBF && cfg_rdata[15:0] >= 3 && cfg_rdata[15:0] <= 5) begin
+          set_taps(int'(cfg_rdata[15:0]));
+          expect_rdata = cfg_rdata;
+        end else begin
+          fail($sformatf("ID reads %08h", cfg_rdata));
+        end
+      end
+      if (cfg_edges - (req_rise_edge > quiet_from ? req_rise_edge : quiet_from) > ack_delay_max) begin
+        ack_delay_max = cfg_edges - (req_rise_edge > quiet_from ? req_rise_edge : quiet_from);
+      end
+      ack_new = 0;
     end
 
     if (!cfg_ack && cfg_rdata !== 32'd0) begin

@@ -66,7 +66,8 @@ module dbf_top_tb;
     .dn_sum    (dn_sum),
     .dn_valid  (dn_valid),
     .cfg_ack   (cfg_ack),
-    .cfg_rdata (cfg_rdata)
+    .cfg_rdata (cfg_rdata),
+    .test_mode (test_mode)
   );
 
   // Register map
@@ -119,6 +120,7 @@ module dbf_top_tb;
   endtask
 
   bit [63:0] prng = 0;
+  bit [31:0] data_sink;
 
   function automatic bit [31:0] random32();
     prng ^= prng << 13;
@@ -755,6 +757,70 @@ module dbf_top_tb;
     cycles(200);
   endtask
 
+  // Channel 0 alone on beam 0 and channel 7 alone on beam 1, each through
+  // a single unit tap and a unit weight, so that dn_sum is 32 times the
+  // delay-line sample. Inside the window after a COMMON write the sample is
+  // only known to be one of the channel's own or zero.
+  int sample_seen [2][bit [15:0]];
+
+  always @(posedge clk) begin
+    sample_seen[0][{sample_q[7:0], sample_i[7:0]}] = int'(clk_edges);
+    sample_seen[1][{sample_q[63:56], sample_i[63:56]}] = int'(clk_edges);
+  end
+
+  bit window_watch = 0;
+  int window_checked = 0;
+
+  always @(negedge clk) begin
+    if (window_watch) begin
+      for (int beam = 0; beam < 2; beam++) begin
+        int value_i;
+        int value_q;
+        bit [15:0] key;
+        value_i = int'($signed(dn_sum[40 * beam +: 20]));
+        value_q = int'($signed(dn_sum[40 * beam + 20 +: 20]));
+        key = {8'(value_q / 32), 8'(value_i / 32)};
+        window_checked++;
+        if (value_i % 32 != 0 || value_q % 32 != 0 || value_i / 32 > 127 || value_i / 32 < -128
+            || value_q / 32 > 127 || value_q / 32 < -128
+            || !((value_i == 0 && value_q == 0) || (sample_seen[beam].exists(key)
+                                                     && clk_edges - sample_seen[beam][key] < 1100))) begin
+          tb_fail($sformatf("beam %0d dn_sum I %05h Q %05h is no sample of channel %0d", beam,
+                            dn_sum[40 * beam +: 20], dn_sum[40 * beam + 20 +: 20], beam * 7));
+        end
+      end
+    end
+  end
+
+  task automatic common_window_sweep();
+    int values [6];
+    values = '{0, 1, 2, 255, 510, 511};
+    up_mode = UP_ZERO;
+    valid_mode = VALID_HIGH;
+    load_word(0, 0, 256, 0, 0, 0, 0);
+    load_word(1, 0, 256, 0, 0, 0, 0);
+    for (int c = 0; c < 8; c++) begin
+      write_reg(STEER + 12'(2 * c), 0);
+      write_reg(STEER + 12'(2 * c + 1), 0);
+      write_reg(WEIGHT + 12'(2 * c), c == 0 ? weight_word(256, 0) : 0);
+      write_reg(WEIGHT + 12'(2 * c + 1), c == 7 ? weight_word(256, 0) : 0);
+    end
+    cycles(60);
+    window_watch = 1;
+    foreach (values[first]) begin
+      foreach (values[second]) begin
+        write_reg(COMMON, 32'(values[first]));
+        write_reg(COMMON + 7, 32'(values[second]));
+        cycles(first);
+        write_reg(COMMON, 32'(values[second]));
+        write_reg(COMMON + 7, 32'(values[first]));
+        cycles(second);
+      end
+    end
+    window_watch = 0;
+    $display("history: %0d beam sums checked in COMMON windows", window_checked);
+  endtask
+
   // Samples taken before reset count as zero, also for long delays
   task automatic run_history();
     power_on();
@@ -777,6 +843,9 @@ module dbf_top_tb;
     write_reg(WEIGHT, weight_word(400, -300));
     write_reg(WEIGHT + 3, weight_word(-250, 450));
     cycles(700);
+
+    model.strict_history = 0;
+    common_window_sweep();
   endtask
 
   // cfg_rst_n alone, mid-traffic and in each handshake phase
@@ -890,10 +959,25 @@ module dbf_top_tb;
         end
         @(negedge clk);
         rst_n = 0;
-        repeat (((offset + kind) % 2) == 0 ? 3 : 48) begin
-          @(posedge clk);
-        end
-        #(0.5 * period * 1ns);
+        case ((offset + kind) % 4)
+          0: #(0.4 * period * 1ns);
+          1: begin
+            @(posedge clk);
+            #(0.5 * period * 1ns);
+          end
+          2: begin
+            repeat (3) begin
+              @(posedge clk);
+            end
+            #(0.5 * period * 1ns);
+          end
+          default: begin
+            repeat (48) begin
+              @(posedge clk);
+            end
+            #(0.5 * period * 1ns);
+          end
+        endcase
         rst_n = 1;
         port_wait_ack(data);
         port_drop();
@@ -916,6 +1000,36 @@ module dbf_top_tb;
     $display("dr1: outcome by offset (read, write): %s", outcome);
     $display("dr1: %0d acknowledges reached the host after rst_n had fallen with the access in flight",
              model.acks_after_pin_reset);
+
+    // rst_n at every clk offset from a cycle before the drop of cfg_req to
+    // five cycles after it, while cfg_ack is high
+    for (int offset = -CFG_RATIO; offset < 5 * CFG_RATIO; offset++) begin
+      port_idle();
+      port_raise(1, STEER + 12'h7, 32'h0123);
+      port_wait_ack(data);
+      fork
+        begin
+          repeat (offset + CFG_RATIO) begin
+            @(posedge clk);
+          end
+          #(0.3 * period * 1ns);
+          rst_n = 0;
+          repeat (1 + (offset & 3)) begin
+            @(posedge clk);
+          end
+          #(0.2 * period * 1ns);
+          rst_n = 1;
+        end
+        begin
+          repeat (CFG_RATIO) begin
+            @(posedge clk);
+          end
+          port_drop();
+        end
+      join
+      expect_reg(STEER + 12'h7, 0, "finished write undone by rst_n and not repeated");
+    end
+    $display("dr1: %0d drains after rst_n", model.drains_after_reset);
   endtask
 
   // Changes landing inside a refresh, both loops on at K = 6
@@ -1243,6 +1357,108 @@ module dbf_top_tb;
     cycles(100);
   endtask
 
+  // test_mode high from power-up. The reset synchronizers pass rst_n and
+  // cfg_rst_n straight through, which the reference follows, and nothing
+  // else may change.
+  task automatic zero_within_two(input string why);
+    repeat (2) begin
+      @(posedge clk);
+    end
+    #(0.1 * period * 1ns);
+    if (dn_valid !== 1'b0 || dn_sum !== 80'd0) begin
+      tb_fail($sformatf("%s: dn_valid %b dn_sum %020h two clk edges after rst_n fell", why, dn_valid, dn_sum));
+    end
+  endtask
+
+  task automatic run_test_mode();
+    bit [31:0] data;
+    real phases [3];
+    phases = '{0.97, 0.03, 0.5};
+
+    power_on();
+    load_band(48, 28);
+    load_word(0, 0, 70, 200, 20, -30, 0);
+    load_word(1, 0, -20, 90, 190, 5, 0);
+    basic_setup(1);
+    cycles(200);
+    model.require_known = 1;
+
+    // rst_n mid-traffic, then an access in the first cfg_clk cycle after it
+    foreach (phases[index]) begin
+      @(posedge clk);
+      #(phases[index] * period * 1ns);
+      rst_n = 0;
+      zero_within_two("mid-traffic");
+      repeat (6 + 5 * index) begin
+        @(posedge clk);
+      end
+      #(0.5 * period * 1ns);
+      rst_n = 1;
+      @(negedge cfg_clk);
+      port_raise(1, WEIGHT + 12'(2 * index), weight_word(300, -200));
+      port_wait_ack(data);
+      port_drop();
+      expect_reg(WEIGHT + 12'(2 * index), weight_word(300, -200), "write right after rst_n");
+      steer_band(60);
+      random_weights();
+      write_reg(LOOP_CTRL, ctrl_word(1, 0, 9));
+      write_reg(LOOP_CTRL + 1, ctrl_word(1, 0, 10));
+      cycles(150);
+    end
+
+    // a write caught in flight is performed again
+    write_reg(STEER + 12'h5, 32'h0A3C);
+    port_idle();
+    port_raise(1, WEIGHT + 12'h3, weight_word(-100, 77));
+    @(posedge cfg_clk);
+    cycles(4);
+    @(posedge clk);
+    #(0.5 * period * 1ns);
+    rst_n = 0;
+    zero_within_two("write in flight");
+    cfg_cycles(3);
+    rst_n = 1;
+    port_wait_ack(data);
+    port_drop();
+    expect_reg(WEIGHT + 12'h3, weight_word(-100, 77), "write performed again after rst_n");
+    expect_reg(STEER + 12'h5, 0, "STEER after rst_n");
+
+    // cfg_ack high with cfg_req held: not repeated
+    write_reg(STEER + 12'h9, 32'h1234);
+    port_idle();
+    port_raise(0, STEER + 12'h9, 0);
+    port_wait_ack(data);
+    pulse_rst(0.6, 30);
+    cfg_cycles(6);
+    if (cfg_ack !== 1'b1 || cfg_rdata != 32'h1234) begin
+      tb_fail("cfg_ack or cfg_rdata did not hold through rst_n while cfg_req was high");
+    end
+    port_drop();
+    expect_reg(STEER + 12'h9, 0, "STEER after rst_n");
+
+    // cfg_rst_n in flight and in done
+    basic_setup(1);
+    port_idle();
+    port_raise(1, WEIGHT + 12'h7, weight_word(99, -99));
+    @(posedge cfg_clk);
+    #(1ns);
+    pulse_cfg_rst(3);
+    port_wait_ack(data);
+    port_drop();
+    expect_reg(WEIGHT + 12'h7, weight_word(99, -99), "write repeated after cfg_rst_n");
+    port_idle();
+    port_raise(1, WEIGHT + 12'h8, weight_word(-7, 19));
+    port_wait_ack(data);
+    pulse_cfg_rst(2);
+    port_wait_ack(data);
+    port_drop();
+    expect_reg(WEIGHT + 12'h8, weight_word(-7, 19), "write after cfg_rst_n in done");
+
+    load_band(48, 4);
+    random_weights();
+    cycles(300);
+  endtask
+
   // Main
 
   initial begin
@@ -1252,6 +1468,7 @@ module dbf_top_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+    test_mode = test == "test_mode";
     case (test)
       "workload": run_workload();
       "vectors": run_vectors();
@@ -1264,6 +1481,7 @@ module dbf_top_tb;
       "loop_limit": run_loop_limit();
       "limits": run_limits();
       "registers": run_registers();
+      "test_mode": run_test_mode();
       default: tb_fail($sformatf("unknown test %s", test));
     endcase
     port_idle();

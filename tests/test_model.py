@@ -431,6 +431,32 @@ def test_loop_ctrl_write_discards_window():
     assert driver.events("update")[0][1] == rewrite + 64 + 6
 
 
+@pytest.mark.parametrize("offset", range(-6, 1))
+def test_loop_ctrl_write_near_update(offset):
+    """A LOOP_CTRL write drops a pending update, except one due on its own edge."""
+    driver = Driver()
+    driver.table(0, 0, IDENTITY)
+    driver.write(weight_addr(0, 0), weight_word(256, 0))
+    control = loop_ctrl_word(1, 0, 0)
+    driver.write(ADDR_LOOP_CTRL, control)
+    update = driver.edge_number + 1 + 64 + 6
+
+    cycle = 0
+    while driver.edge_number + 1 < update + offset:
+        driver.step(*loop_stream(cycle, -2, 0), 1)
+        cycle += 1
+    driver.step(*loop_stream(cycle, -2, 0), 1, write=(ADDR_LOOP_CTRL, control))
+    driver.idle(20)
+
+    updates = [event[1] for event in driver.events("update")]
+    if offset == 0:
+        assert updates == [update]
+        assert driver.read(ADDR_BASE) != 0
+    else:
+        assert updates == []
+        assert driver.read(ADDR_BASE) == 0
+
+
 # Register map and reset
 
 def test_register_map():

@@ -1,0 +1,36 @@
+# dbf_tile abstract for the top: LEF, and Liberty for one corner per session
+
+source flow/common.tcl
+set corner $::env(VIEW_CORNER)
+
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output, which hides hold at the top. So each session loads one.
+source $::env(PLATFORM_TCL)
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $build_dir/placed.odb
+
+# The views are timed without port drivers, since a driver on clk would
+# count into every arc.
+set ::abstract_views 1
+read_constraints
+estimate_parasitics -placement
+
+file mkdir $build_dir/views
+write_timing_model -library_name dbf_tile_$corner -cell_name dbf_tile $build_dir/views/dbf_tile_$corner.lib
+
+# The tile keeps M1 to M5 to itself: obstructions over the whole tile on
+# those layers leave only M6 and up to the top.
+if {$corner eq "slow"} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach layer {M1 M2 M3 M4 M5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+    write_abstract_lef -bloat_occupied_layers $build_dir/views/dbf_tile.lef
+}
