@@ -66,7 +66,8 @@
       "+test=weights",
       "+test=loop_limit",
       "+test=limits",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -116,7 +116,8 @@ per-channel bus occupies bits ``[8c+7:8c]``.
      - 1
      - static
      - north
-     - bypasses the reset synchronizers and forces clock gates open
+     - scan test only: bypasses the reset synchronizers and opens every clock
+       gate (see Resets)
    * - ``scan_en``
      - in
      - 1
@@ -224,7 +225,8 @@ it stands just before it. ``cfg_ack`` rises at the sixth rising edge of
 ``cfg_clk`` after ``C``: the acknowledge crosses back through two registers and
 must then stand for three more edges (see Resets). Once the block sees
 ``cfg_req`` low at a ``cfg_clk`` edge ``D`` with ``cfg_ack`` high, ``cfg_ack``
-falls at edge ``D + 3``. In silicon each synchronizer may add one cycle of its
+falls at edge ``D + 3``, or from ``D + 1`` on when ``rst_n`` has reached the
+``cfg_clk`` side by then. In silicon each synchronizer may add one cycle of its
 clock to these figures.
 
 Register map
@@ -400,6 +402,14 @@ the second row: no acknowledge, and the access is performed again. A reset
 asserted in the last two ``cfg_clk`` cycles before ``cfg_ack`` rises cannot
 stop it. The acknowledged access then counts as finished, with correct read
 data, and a write is undone by the reset like any other register write.
+
+With ``test_mode`` high the synchronizers pass each reset straight through:
+``dn_valid`` is low and ``dn_sum`` zero from the second ``clk`` edge after
+``rst_n`` falls, ``dn_valid`` rises after edge ``R + 3``, and the ``cfg_clk``
+side sees either reset at its next edge. Every clock gate is open, so
+registers with an enable load in every cycle. Only the resets, ``dn_valid``
+and the handshake keep their function; sums and register values are not
+defined in this mode, which is meant for scan test.
 
 An access in the first ``cfg_clk`` cycle after ``cfg_rst_n`` ends, or in the
 first cycle after ``rst_n`` ends, is performed normally; it may wait for the

@@ -52,3 +52,9 @@ name = ["out_*", "scan_out*"]
 modes = ["func", "shift"]
 output_ns = [0.0, 0.48]
 load_ff = 4
+
+# a bench of the tile alone, for loads on consecutive edges that the top never issues
+[[extra_bench]]
+top = "dbf_tile_tb"
+files = ["tb/dbf_tile_ref.sv", "tb/dbf_tile_tb.sv"]
+plusargs = ["+test=consecutive", "+test=one_beam", "+test=saturation", "+test=reset"]

@@ -861,6 +861,10 @@ module dbf_ref (
   // dn_valid and dn_sum checks
   bit watch_between = 0;
 
+  // With test_mode high every clock gate is open, so only resets, dn_valid and
+  // the handshake are defined; sums and register values are not checked.
+  bit values_defined = 1;
+
   always @(negedge clk) begin
     if (expect_kind == OUT_ZERO) begin
       if (dn_valid !== 1'b0 || dn_sum !== 80'd0) begin
@@ -875,7 +879,9 @@ module dbf_ref (
         fail($sformatf("dn_valid %b, expected 1", dn_valid));
       end
       for (int beam = 0; beam < 2; beam++) begin
-        if (expect_known[beam]) begin
+        if (!values_defined) begin
+          skipped_parts++;
+        end else if (expect_known[beam]) begin
           checked_parts++;
           if (dn_sum[40 * beam +: 40] !== expect_sum[40 * beam +: 40]) begin
             fail($sformatf("beam %0d dn_sum I %05h Q %05h, expected I %05h Q %05h", beam,
@@ -918,7 +924,6 @@ module dbf_ref (
   int quiet_from = 0;
   int launch_edge = 0;
   int drain_edge = 0;
-  int ack_edge = 0;
   bit ack_new = 0;
   bit reset_in_done = 0;
   bit [31:0] expect_rdata = 0;
@@ -927,15 +932,12 @@ module dbf_ref (
   int acks = 0;
   int ack_delay_max = 0;
   int acks_after_pin_reset = 0;
-  int acks_raced = 0;
   int drains_after_reset = 0;
   bit pin_reset_in_flight = 0;
-  int pin_reset_edge = 0;
 
   always @(negedge rst_n) begin
     if (state == BUSY) begin
       pin_reset_in_flight = 1;
-      pin_reset_edge = cfg_edges;
     end
   end
 
@@ -1023,7 +1025,6 @@ module dbf_ref (
           end else if (cfg_edges == launch_edge + 6) begin
             state = DONE;
             ack_new = 1;
-            ack_edge = cfg_edges;
             reset_in_done = 0;
           end
         end
@@ -1118,9 +1119,6 @@ module dbf_ref (
       end
       if (pin_reset_in_flight) begin
         acks_after_pin_reset++;
-        if (pin_reset_edge >= launch_edge + 3) begin
-          acks_raced++;
-        end
       end
       acks++;
       if (trace_updates) begin
@@ -1146,7 +1144,7 @@ module dbf_ref (
     if (!cfg_ack && cfg_rdata !== 32'd0) begin
       fail($sformatf("cfg_rdata %08h while cfg_ack is low", cfg_rdata));
     end
-    if (cfg_ack && expect_rdata_known && cfg_rdata !== expect_rdata) begin
+    if (values_defined && cfg_ack && expect_rdata_known && cfg_rdata !== expect_rdata) begin
       fail($sformatf("cfg_rdata %08h for %s of %03h, expected %08h", cfg_rdata,
                      access_write ? "a write" : "a read", access_addr, expect_rdata));
     end

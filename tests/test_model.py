@@ -1,5 +1,6 @@
 """Unit tests of the dbf_top reference model."""
 
+import re
 import math
 import random
 import sys
@@ -501,8 +502,10 @@ def test_dn_valid_and_reset_timing():
 def test_vectors_replay():
     """The committed vector files still match the model."""
     for path in sorted((ROOT / "tests" / "cases").glob("vec_*.txt")):
-        lines = [line.split() for line in path.read_text().splitlines() if not line.startswith("#")]
-        model = DbfModel()
+        text = path.read_text()
+        taps = int(re.search(r"TAPS=(\d)", text)[1])
+        lines = [line.split() for line in text.splitlines() if not line.startswith("#")]
+        model = DbfModel(taps=taps)
         model.reset()
         stream = False
         checked = 0

@@ -1,0 +1,102 @@
+Runs
+====
+
+Every run that decided something, in order. Figures are the flow's own
+reports at SS (setup) and FF (hold), with placement parasitics and ideal
+clocks unless the stage says otherwise. Hold before the clock tree is only
+indicative, and no run has reached global routing yet, so overflow is the
+placer's routability estimate and DRC has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial
+     - dbf_tile
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,569
+     - trial-synthesis.rst
+   * - tile-1
+     - dbf_tile
+     - placed
+     - +2.4
+     - 0
+     - +15.5
+     - none
+     - not run
+     - 2,540.4
+     - tile-1.rst
+   * - tile-2
+     - dbf_tile
+     - placed
+     - +153.8
+     - 0
+     - +15.3
+     - none
+     - not run
+     - 2,418.5
+     - tile-1.rst
+   * - tile-3
+     - dbf_tile
+     - repair
+     - +150.8
+     - 0
+     -
+     -
+     - not run
+     -
+     - grid-top.rst
+   * - tile-5
+     - dbf_tile
+     - placed
+     - +146.8
+     - 0
+     - +15.1
+     - none
+     - not run
+     - 2,803.8
+     - trial-synthesis.rst
+   * - top-1
+     - dbf_top
+     - placed
+     - -67.3
+     - -275.1
+     - -14.3
+     - none
+     - not run
+     - 2,963.7
+     - top-3.rst, grid-top.rst
+   * - top-2
+     - dbf_top
+     - placed
+     - -13.6
+     - -40.5
+     - -14.0
+     - none
+     - not run
+     - 3,000.0
+     - top-3.rst
+   * - top-3
+     - dbf_top
+     - placed
+     - -2.2
+     - -2.2
+     - -13.9
+     - none
+     - not run
+     - 2,987.9
+     - top-3.rst
