@@ -206,3 +206,5 @@ ci:
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
+
+include flow/checks.mk

@@ -12,6 +12,7 @@ declare -A commands=(
   [function-top]="signoff run signoff/dbf_top.toml --only lock,design,bench,coverage,mutants --out $out/function_top"
   [function-tile]="signoff run signoff/dbf_tile.toml --only lock,design,bench,coverage,mutants --out $out/function_tile"
   [flow]="make ci-tile early-tile early-top"
+  [checks]="make test-checks"
 )
 
 # The two function runs and the tile flow take most of the time, so they
@@ -24,7 +25,7 @@ done
 
 passed=0
 failed=0
-for name in model function-top function-tile flow; do
+for name in model checks function-top function-tile flow; do
   if wait "${jobs[$name]}"; then
     echo "PASS  $name"
     passed=$((passed + 1))

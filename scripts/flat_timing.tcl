@@ -1,0 +1,112 @@
+# Setup, hold, clk insertion and skew of dbf_top and its eight tiles, timed flat at one corner
+
+set corner $::env(CORNER)
+set extraction [dict get {slow SS fast FF} $corner]
+set tile_out $::env(TILE_OUT)
+set top_out $::env(TOP_OUT)
+set failures {}
+
+proc check {rule passed detail} {
+    puts "[expr {$passed ? "PASS" : "FAIL"}] $rule: $detail"
+    if {!$passed} {
+        lappend ::failures $rule
+    }
+}
+
+proc finish {} {
+    puts "FLAT TIMING [expr {[llength $::failures] ? "FAIL" : "PASS"}] $::corner"
+    exit [expr {[llength $::failures] > 0}]
+}
+
+# inputs
+set inputs [list $::env(SDC) {*}$::env(LIB_FILES)]
+foreach out [list $tile_out $top_out] {
+    lappend inputs $out/layout/final.v $out/parasitics/$extraction.spef
+}
+foreach input $inputs {
+    if {![file isfile $input]} {
+        check inputs 0 "$input is missing"
+    }
+}
+if {[llength $failures] > 0} {
+    finish
+}
+
+# flat design
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+# The tile is read last, so that its netlist replaces any empty dbf_tile
+# module in the top's.
+read_verilog $top_out/layout/final.v
+read_verilog $tile_out/layout/final.v
+link_design dbf_top
+set clock_tree_built 1
+read_sdc $::env(SDC)
+
+# parasitics, the tile's once for each copy
+read_spef $top_out/parasitics/$extraction.spef
+set tiles [get_cells -quiet -filter "ref_name == dbf_tile" *]
+check "tile copies" [expr {[llength $tiles] == 8}] "[llength $tiles] instances of dbf_tile"
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $tile_out/parasitics/$extraction.spef
+}
+set unannotated unknown
+with_output_to_variable annotation {
+    report_parasitic_annotation
+}
+foreach line [split $annotation \n] {
+    if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
+        set unannotated $count
+    }
+}
+check "parasitics" [expr {$unannotated eq "0"}] "$unannotated drivers without parasitics"
+
+# setup and hold
+set scene [sta::cmd_scene]
+foreach {check side} {setup max hold min} {
+    set slack [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+    check "$check slack" [expr {$slack >= 0}] [format "worst %.1f ps at %s" $slack $corner]
+}
+report_checks -path_delay min_max -format end -group_path_count 5
+
+# insertion and skew to every register on clk
+# Both are taken without the 5% derate, as a clock tree report gives them.
+# Latch-based clock gates and the SRAM clock pins are left out, since the SRAMs
+# may lead the registers.
+unset_timing_derate
+set latest 0.0
+set earliest 1e9
+set registers 0
+set tile_registers 0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+        check "clock arrival" 0 "no arrival at [get_full_name $pin]"
+        finish
+    }
+    incr registers
+    if {[string match u_tile* [get_full_name $pin]]} {
+        incr tile_registers
+    }
+    if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [get_full_name $pin]
+    }
+    if {$arrival < $earliest} {
+        set earliest $arrival
+        set earliest_pin [get_full_name $pin]
+    }
+}
+check "tile registers" [expr {$tile_registers > 0}] "$tile_registers of $registers registers on clk are in the tiles"
+if {$registers == 0} {
+    finish
+}
+check "insertion delay" [expr {$latest <= 595.0}] \
+    [format "%.1f ps at %s over %d registers, at most 595 ps" $latest $latest_pin $registers]
+check "skew" [expr {$latest - $earliest <= 100.0}] \
+    [format "%.1f ps, from %.1f ps at %s, at most 100 ps" [expr {$latest - $earliest}] $earliest $earliest_pin]
+finish
