@@ -207,4 +207,10 @@ ci:
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
+# tile back end
+include flow/backend_tile.mk
+
+# top back end
+include flow/backend_top.mk
+
 include flow/checks.mk

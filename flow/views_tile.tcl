@@ -12,13 +12,24 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
-read_db $build_dir/placed.odb
+set source placed
+if {[info exists ::env(VIEW_SOURCE)]} {
+    set source $::env(VIEW_SOURCE)
+}
+read_db $build_dir/$source.odb
 
 # The views are timed without port drivers, since a driver on clk would
 # count into every arc.
 set ::abstract_views 1
+if {$source ne "placed"} {
+    set ::clock_tree_built 1
+}
 read_constraints
-estimate_parasitics -placement
+if {$source eq "placed"} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 
 file mkdir $build_dir/views
 write_timing_model -library_name dbf_tile_$corner -cell_name dbf_tile $build_dir/views/dbf_tile_$corner.lib

@@ -4,8 +4,10 @@ Runs
 Every run that decided something, in order. Figures are the flow's own
 reports at SS (setup) and FF (hold), with placement parasitics and ideal
 clocks unless the stage says otherwise. Hold before the clock tree is only
-indicative, and no run has reached global routing yet, so overflow is the
-placer's routability estimate and DRC has not been run.
+indicative. Before global routing, overflow is the placer's routability
+estimate. No run has finished detailed routing yet, so DRC has not been run.
+The top's back-end runs use the placed tile's abstract, whose clock has no
+insertion delay, so their tile-boundary figures are not final.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +102,53 @@ placer's routability estimate and DRC has not been run.
      - not run
      - 2,987.9
      - top-3.rst
+   * - tile cts-2
+     - dbf_tile
+     - clock tree
+     - +123.5
+     - 0
+     - +7.5
+     -
+     - not run
+     - 2,933.6
+     - tile-backend.rst
+   * - tile cts-2
+     - dbf_tile
+     - global route
+     - +98.2
+     - 0
+     - +10.2
+     - 0
+     - not run
+     - 2,936.1
+     - tile-backend.rst
+   * - tile route-1
+     - dbf_tile
+     - detailed route, unfinished
+     -
+     -
+     -
+     - 0
+     - 1,330 router markers after 3 passes
+     -
+     - tile-backend.rst
+   * - top-be-3
+     - dbf_top
+     - clock tree
+     - -52.6
+     -
+     - -34.2
+     -
+     - not run
+     - 3,591.9
+     - top-backend.rst
+   * - top-be-3
+     - dbf_top
+     - global route
+     - -81.9
+     -
+     - -38.9
+     - 0
+     - not run
+     -
+     - top-backend.rst

@@ -47,13 +47,18 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_port_host.req_level", "u_regs.ack_level"]
-reason = "request and acknowledge levels of the register port, each through a two-register synchronizer"
+from = ["u_port_host.state[0]", "u_regs.ack_level"]
+reason = "request level (bit 0 of the port's state register) and acknowledge level of the register port, each through a two-register synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_port_host.req_addr", "u_port_host.req_write", "u_port_host.req_wdata", "u_regs.rdata_held"]
 reason = "held while the request or acknowledge level that qualifies them is high"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register holds these bits of a write: WEIGHT uses [25:16] and [9:0], the others at most [21:0]"
 
 [power]
 workload = "test=workload"

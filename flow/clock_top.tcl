@@ -1,0 +1,167 @@
+# Clock tree queries for dbf_top
+
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [regexp {^(BUF|INV|HB)} [$master getName]]}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Buffers of the tree below a root net, those in skip and their subtrees
+# left out
+proc tree_buffers {root_name skip} {
+    set found {}
+    set nets [list [[ord::get_db_block] findNet $root_name]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_buffer $inst] || [$inst getName] in $skip} continue
+            lappend found $inst
+            set below [output_net $inst]
+            if {$below ne "NULL"} {
+                lappend nets $below
+            }
+        }
+    }
+    return $found
+}
+
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# A buffer of the given cell on a net, driving the given pins; returns the
+# new instance
+proc add_buffer {net_name load_pins cell location name} {
+    set made [insert_buffer -net $net_name -load_pins $load_pins -buffer_cell $cell -location $location \
+        -buffer_name $name -net_name $name]
+    return [sta::sta_to_db_inst $made]
+}
+
+# latest (max) or earliest (min) rising arrival of clk at a pin, in ps
+proc clock_arrival {pin corner side} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set found ""
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> path_corner clock mark]} continue
+        if {$path_corner ne $corner || $clock ne "clk" || $mark ne "^"} continue
+        set time [expr {[$path arrival] * 1e12}]
+        if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+            set found $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# the tile's own insertion from its Liberty view, in ps
+proc tile_insertion {corner} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        if {[string match *dbf_tile_$corner.lib $lib]} {
+            set channel [open $lib]
+            set text [read $channel]
+            close $channel
+            if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} \
+                    $text -> value]} {
+                return $value
+            }
+        }
+    }
+    utl::error FLW 141 "no max_clock_tree_path for dbf_tile at the $corner corner"
+}
+
+proc macro_names {pattern} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# mean rising arrival of clk at the top's own registers, in ps
+proc register_mean {corner} {
+    set total 0.0
+    set count 0
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[$pin instance] cell] name] in {dbf_tile fakeram7_256x32 fakeram_256x64}} continue
+        set time [clock_arrival $pin $corner max]
+        if {$time ne ""} {
+            set total [expr {$total + $time}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# mean arrival at the tiles' registers, their own insertion included, in ps
+proc tile_mean {corner} {
+    set total 0.0
+    set names [macro_names dbf_tile]
+    foreach tile $names {
+        set total [expr {$total + [clock_arrival [get_pins $tile/clk] $corner max]}]
+    }
+    return [expr {$total / [llength $names] + [tile_insertion $corner]}]
+}
+
+# Insertion to each tile clock pin, the tiles' registers against the top's,
+# and the SRAM clocks' lead
+proc report_clock_tree {name} {
+    set report $::build_dir/reports/${name}_clock.txt
+    file mkdir [file dirname $report]
+    set channel [open $report w]
+    foreach corner {slow fast} {
+        set arrivals {}
+        foreach pin [sta::all_registers -clock_pins] {
+            if {[[[$pin instance] cell] name] in {dbf_tile fakeram7_256x32 fakeram_256x64}} continue
+            set time [clock_arrival $pin $corner max]
+            if {$time ne ""} {
+                lappend arrivals $time
+            }
+        }
+        set count [llength $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+        puts $channel [format "%s: top registers on clk %d, arrival min %.1f mean %.1f max %.1f ps" $corner $count \
+            [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+        set inside [tile_insertion $corner]
+        foreach tile [macro_names dbf_tile] {
+            set pin [get_pins $tile/clk]
+            set time [clock_arrival $pin $corner max]
+            if {$time eq ""} {
+                puts $channel "$corner: $tile/clk has no clock"
+                continue
+            }
+            puts $channel [format "%s: %s/clk %.1f ps (limit 330), with the tile's %.1f ps %.1f ps, %+.1f ps from the top's mean" \
+                $corner $tile $time $inside [expr {$time + $inside}] [expr {$time + $inside - $mean}]]
+        }
+        foreach sram [macro_names fakeram*] {
+            set time [clock_arrival [get_pins $sram/clk] $corner max]
+            if {$time eq ""} {
+                puts $channel "$corner: $sram/clk has no clock"
+                continue
+            }
+            puts $channel [format "%s: %s/clk %.1f ps, %+.1f ps from the top's mean" $corner $sram $time [expr {$time - $mean}]]
+        }
+    }
+    close $channel
+    puts [exec cat $report]
+    report_clock_skew -scenes slow >> $report
+    report_clock_skew -scenes fast >> $report
+    report_clock_latency -include_internal_latency -scenes slow >> $report
+}

@@ -1,0 +1,60 @@
+# dbf_top global route and repair on routed parasitics
+
+source flow/common.tcl
+source flow/clock_top.tcl
+set ::clock_tree_built 1
+open_stage cts
+set_dont_use $::env(DONT_USE_CELLS)
+
+# layers
+# Tiles are crossed on M6 and M7 only, which their LEF obstructions enforce.
+# Holding the non-leaf clock nets to M6 and M7 (set_routing_layers -clock)
+# left their double-spaced nets in overflow there for many passes, so the
+# clock takes the signal layers.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(TOP_LAYER_ADJUSTMENT)
+
+global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -congestion_iterations 10 \
+    -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+report_stage grt_before_repair
+
+# repair
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 10 -allow_congestion
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+# Hold is repaired after the tree only. On global-route parasitics the hold
+# repair sat in its first pass for over six minutes, twice, even with its
+# buffers capped at 1%.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build_dir/reports/grt_congestion_final.rpt
+global_connect
+check_placement -verbose
+check_supplies 1
+estimate_parasitics -global_routing
+
+# trunk layers
+# Guide length by layer, in um. The guides on lower layers are the via
+# stacks down to the pins.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {$name ne "clk" && ![string match clk_trunk* $name] && ![string match clk_tiles* $name]} continue
+    set lengths {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {max([$box dx], [$box dy]) / double($units)}]
+        dict incr lengths [[$guide getLayer] getName] [expr {round($length)}]
+    }
+    utl::info FLW 142 "Clock net $name guides: $lengths"
+}
+
+report_clock_tree grt
+report_stage grt
+save_stage grt

@@ -1,0 +1,107 @@
+Flow notes: deciding runs of the top's back end
+===============================================
+
+dbf_top from build/dbf_top/placed.odb (top-4) through the clock tree, global and
+detailed routing, fill and GDS, with flow/*_top.tcl and flow/backend_top.mk at
+4 threads. Figures are from the stages' own reports (build/dbf_top/reports/),
+slow = SS 0.63 V 100 C, fast = FF 0.77 V 25 C.
+
+Every run below uses the placed tile's abstract (build/dbf_tile/views/ as of
+09:31), since the routed tile's views did not exist yet. That abstract was
+written with an ideal clock: its clk pin shows the whole clock net (556 fF),
+its max_clock_tree_path is 244 ps at slow and 129 ps at fast, and its
+min_clock_tree_path is 0. The tile clock figures and the timing across the tile
+boundary below are therefore not those of the real tile, and the clock tree
+and everything after it must be rerun once the routed views are in place.
+
+top-be-1  stock tree with the tiles and SRAMs on it
+  decided by  a trunk of three BUFx16f from clk to the spine, then
+              clock_tree_synthesis without -clk_nets:
+                [WARNING CTS-0105] Net "clk_trunk_04357" already has clock buffer
+                clk_trunk_24363. Skipping...
+              The builder refuses a root net whose driver is one of its own buffer
+              cells, so 2,000 sinks hung on one net and 702 delay buffers followed.
+  fix         trunk cells of BUFx24 (in neither -buf_list nor -root_buf), roots given
+              with -clk_nets (the trunk's root, cfg_clk and all 82 gated clocks).
+
+top-be-2  tiles and clock gates on the builder's macro tree
+  decided by  the macro tree clustered four tiles on one buffer (diameter 146 um),
+              each tile pin carrying the abstract's 556 fF:
+                slow: u_tile3/clk 3591.7 ps (limit 330)
+              -macro_clustering_size 1 crashed the builder in writeClockNetsToDb
+              (signal 11, "Created 4294967293 clock nets"). Size 2 ran, but the
+              tile pins still read 1,340 to 3,200 ps.
+  fix         tile and SRAM clock pins are disconnected before the tree and hung on
+              it after, by script: a BUFx24 at each tile pin, a branch buffer between
+              the two tile pairs of each half of the die, both branches on the root
+              net. The top's registers are then delayed by BUFx4 stages ahead of the
+              register tree until the tiles' registers (pin plus Liberty insertion)
+              are within 15 ps of their mean. Each SRAM gets a BUFx4 fed from the
+              register-tree net whose arrival lets it lead the registers.
+
+top-be-3  balanced tree, two trunk stages (current cts.odb)
+  clock       trunk clk -> BUFx24 at (6.0, 93.4) -> BUFx24 root at (156.9, 93.4)
+              tile pins 505.7 to 522.8 ps at slow (limit 330), tiles' registers
+              1.2 to 18.3 ps before the top's mean of 768.0 ps; 10 balance stages;
+              SRAM clocks 5 to 23 ps ahead of the registers
+  why 330 is missed here: the leaf buffer into the abstract's 556 fF takes 163 ps
+              and its wire 54 ps. Without them the pins would read about 350 ps on
+              the placement estimate (M5 resistance for every clock wire).
+  after repair  slow setup -52.6 ps (u_tile0/scan_in[0]), slow hold -80.0 ps,
+              fast hold -34.2 ps; 26,630 cells, 3,591.9 um2
+  hold        every remaining hold miss starts at a tile output: the abstract's
+              clk-to-output arcs hold no internal clock latency while the tile's
+              Liberty insertion (244 ps) moved the top's registers later, so the
+              tile appears to launch 244 ps early. Hold repair stopped with RSZ-0064.
+
+Global route
+  The non-leaf clock nets held to M6 and M7 (set_routing_layers -clock M6-M7)
+  kept their double-spaced nets in overflow: 50 plus 50 congestion passes at 10
+  to 25 s each before the run was stopped. Free, the same database routed in 45 s
+  with no overflow. On a trial of five passes the restriction ended with no
+  overflow after 4 minutes, which is the way back to an M6/M7 trunk.
+
+top-be-3, global route (current grt.odb)
+  route       no overflow on M2 to M7 (11.1% of the derated resources, 359,465 um);
+              the clock took the signal layers
+  timing      slow setup -98.0 ps before repair and -81.9 ps after it (TNS -179.6 ps),
+              all but two misses on u_tile0/scan_in[0..3] from the scan_in ports on
+              the north edge; slow hold -86.7 ps, fast hold -38.9 ps (tile outputs,
+              as after the tree)
+  clock       on global-route parasitics the tile pins read 598.5 to 628.4 ps and
+              the top's registers 851.8 ps on average: the trunk's segment from the
+              spine's west end to the root went on M2 (99 um of guides), M4 and M6
+  hold repair on global-route parasitics sat in its first pass for over six minutes,
+              twice (once with its buffers capped at 1%), and is left to the tree
+              stage
+
+Detailed route, fill, GDS and sign-off
+  Detailed routing of grt.odb started at 11:48 with the tile's own detailed route
+  (8 threads) and other sign-off runs on the machine (load average 41 on
+  15 cores). Its first pass stood at 30% with 2,344 violations after 12.5 minutes.
+  Fill, final.odb, the GDS, the picture and the full sign-off run on the scratch
+  configuration (build/top_be/dbf_top.toml, --out build/top_be/signoff) are queued
+  behind it, one at a time. None of them had run when these notes were written.
+
+Power feed points
+  flow/power_sources_top.py reads the M9 straps of VDD and VSS from the database and
+  puts a point every 40 um or less along each (five on each strap, 36.9 um apart,
+  the end ones 18.5 um in), plus one at the middle of every SRAM stack that a
+  strap crosses unless a point already lies within 1 um of it. On placed.odb that
+  gave 95 points a net. The straps at x = 166.08 and 168.08 um run over the west
+  delay-line stack and those at 186.08 and 188.08 um over the tap tables. No M9
+  strap crosses the east delay-line stack (171.5 to 179.9 um), whose nearest
+  points are 3.6 um (VSS) and 6.2 um (VDD) from its edges.
+
+Not run or not checked
+  the routed tile's views (the whole clock and boundary timing above rests on the
+  placed abstract), detailed routing to the end, fill, extraction, GDS, DRC, LVS,
+  IR drop, the picture and every sign-off check; an M6/M7 trunk; hold repair on
+  global-route parasitics.
+
+Before and after, from the stages' own reports:
+
+  stage        tile pins (ps)   top regs mean (ps)   slow setup WNS   slow hold   fast hold   cells
+  cts, be-2    1,339 to 3,209          444                  -                -           -         -
+  cts, be-3      505.7 to 522.8        768.0            -52.6 ps       -80.0 ps    -34.2 ps   26,630
+  grt, be-3      598.5 to 628.4        851.8            -81.9 ps       -86.7 ps    -38.9 ps   26,654

@@ -14,13 +14,14 @@ with ten SRAMs.
 
 ## Targets and results
 
-Figures come from the runs named, on commit `aba1404` unless noted. Nothing is
-signed off yet: neither level has been routed, so every timing figure is from
-placement with ideal clocks.
+Figures come from the runs named in `runs/README.rst`, made on the RTL and flow
+of commit `aba1404` (placement) and `e0545be` (clock tree and global route).
+Nothing is signed off yet: neither level has finished detailed routing, so the
+timing figures come from the flow's own reports, not from `signoff`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| sample clock at SS 0.63 V 100 C | 833.3 ps | tile WNS +146.8 ps, top WNS -2.2 ps after placement | tile-5, top-3 |
+| sample clock at SS 0.63 V 100 C | 833.3 ps | tile WNS +146.8 ps, top -2.2 ps after placement; tile +98.2 ps after global route | tile-5, top-3, tile cts-2 |
 | throughput | 1 sum per cycle | 1.000 | bench `test=workload` |
 | partial sums in to out | at most 4 cycles | 3 | bench `test=limits` |
 | delay-word update to correlator input | at most 20 cycles | 19 | bench `test=refresh` |
@@ -30,24 +31,32 @@ placement with ideal clocks.
 | SLVT share | at most 35% | tile 19.5%, top 7.5% | tile-5, top-3 |
 | tile outline | square, 58% starting utilization | 72.90 um, 57.7% | tile-5 |
 | top outline | 2:1 | 374.11 x 187.06 um | top-2 |
-| insertion delay, skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
-| hold buffers | under 8% of tile area | not measured | |
+| insertion delay, skew | 595 ps, 100 ps | tile alone 208.6 to 232.0 ps, 2 ps over its 230 ps share (skew 23.5 ps); flat figure not measured | tile cts-2 |
+| hold buffers | under 8% of tile area | 1.56% | tile cts-2 |
+| register-file read slack | not negative | +268.7 ps (beam 0), +274.8 ps (beam 1) | `scripts/design_shares.tcl` on the tile's clock tree |
 | static IR drop | 3% per rail | not measured | |
 | RTL coverage | 90% lines and branches | 100%, 100% | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | top 30 and 17, tile 30 and 16 | `signoff --only mutants` |
+| gate-level simulation | every run passes | passes on synthesized and placed netlists | `signoff --only gatesim` |
 
 ## What is closed and what is open
 
 Closed: the specification and review table (`doc/`), the bit-exact model
 (`model/`), the full-size RTL, the self-checking testbench (twelve runs, plus a
 tile bench), and both levels placed on designed floorplans with scan chains and
-clock gates in.
+clock gates in. In a full `signoff` run on the placed databases, lock, design,
+bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, grid and macros pass at both levels. The project's own checks pass
+where their inputs exist: four-state reset simulation and scan shift on the
+placed netlists, SLVT and hold-buffer shares, register-file read slack.
 
-Open: clock trees, routing, GDS and the full `signoff` run at both levels, the
-project's own checks that need a routed design (flat timing, scan shift, IR
-sum), and the remaining mutant survivors, whose reasons are in `tb/pending`
-notes and `doc/design_review.rst`. See `signoff/pending` for the items that
-`signoff` reports open.
+Open: detailed routing, GDS and everything that needs them (parasitics,
+timing with a real clock, power, IR drop, DRC, LVS) at both levels. The tile's
+first detailed route converged slowly (1,330 markers after three passes), and
+the top's clock tree misses the 330 ps budget to the tile pins on the placed
+tile's abstract (505.7 to 522.8 ps). `signoff/pending` lists every open item
+with its figure. Mutant survivors and what was tried against them are in
+`doc/verification.rst`.
 
 ## Using it
 
