@@ -129,7 +129,7 @@ insertion delay, so their tile-boundary figures are not final.
      -
      -
      - 0
-     - 1,330 router markers after 3 passes
+     - 13 router markers in the fifth pass
      -
      - tile-backend.rst
    * - top-be-3

@@ -69,15 +69,23 @@ cts-2  as cts-1 with BUFx16f root and tree buffer, clusters of 30 within 60 um
                     98.22 slack (MET)
 
 route-1  detailed route of cts-2's grt.odb (8 threads, machine shared with CI runs)
-  stage reached   detailed route, still running at the time of writing
-  decided by      a slow, slowly converging router: each of the first three iterations
-                  took 18 to 25 minutes, with
+  stage reached   detailed route, iteration 5 running when this was written, so there
+                  is no routed.odb, final.odb, GDS, routed view or signoff run yet
+  decided by      a slow router. The first three iterations took 18 to 25 minutes each
+                  and converged slowly, then the fourth and fifth came down fast:
                     [INFO DRT-0199]   Number of violations = 8021.   (iteration 0)
                     [INFO DRT-0199]   Number of violations = 1598.   (iteration 1)
                     [INFO DRT-0199]   Number of violations = 1330.   (iteration 2)
-                  Most are on M2 and M3 (eolKeepOut 357 on M2, metal spacing 250 on
-                  M3, 155 on M1 at pin access), where global route had put 75% of the
-                  wire (30,544 um on M2 and 51,655 um on M3 against 6,799 um on M5).
+                    [INFO DRT-0199]   Number of violations = 103.    (iteration 3)
+                    [INFO DRT-0199]   Number of violations = 13.     (iteration 4)
+                  After iteration 2 most markers were on M2 and M3 (eolKeepOut 357 on
+                  M2, metal spacing 250 on M3, 155 on M1 at pin access), where global
+                  route had put 75% of the wire (30,544 um on M2 and 51,655 um on M3
+                  against 6,799 um on M5).
   next            global route with a higher adjustment on M2 and M3 than on M4 and M5,
                   so that more of the wiring climbs to M4 and M5, judged at global route
-                  by the layer split, then a new detailed route.
+                  by the layer split, should shorten the first iterations. Not tried.
+
+Not run or not checked yet: filler placement, final.odb, the GDS, the views from the
+routed tile, signoff on the routed tile, the layout picture of the routed tile, timing
+and clock insertion on extracted parasitics, IR drop.

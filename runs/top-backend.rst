@@ -78,7 +78,8 @@ top-be-3, global route (current grt.odb)
 Detailed route, fill, GDS and sign-off
   Detailed routing of grt.odb started at 11:48 with the tile's own detailed route
   (8 threads) and other sign-off runs on the machine (load average 41 on
-  15 cores). Its first pass stood at 30% with 2,344 violations after 12.5 minutes.
+  15 cores). Its first pass stood at 30% with 2,344 violations after 12.5 minutes
+  and at 70% with 4,392 after 37.7 minutes.
   Fill, final.odb, the GDS, the picture and the full sign-off run on the scratch
   configuration (build/top_be/dbf_top.toml, --out build/top_be/signoff) are queued
   behind it, one at a time. None of them had run when these notes were written.

@@ -52,7 +52,8 @@ placed netlists, SLVT and hold-buffer shares, register-file read slack.
 
 Open: detailed routing, GDS and everything that needs them (parasitics,
 timing with a real clock, power, IR drop, DRC, LVS) at both levels. The tile's
-first detailed route converged slowly (1,330 markers after three passes), and
+first detailed route converged slowly (13 markers in its fifth pass, about
+two hours at 8 threads) and had not finished, and
 the top's clock tree misses the 330 ps budget to the tile pins on the placed
 tile's abstract (505.7 to 522.8 ps). `signoff/pending` lists every open item
 with its figure. Mutant survivors and what was tried against them are in
