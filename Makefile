@@ -129,22 +129,27 @@ $(eval $(call stage,dbf_top,repair,global_place.odb,repair.tcl))
 $(eval $(call stage,dbf_top,placed,repair.odb,detail_place.tcl))
 
 # tile abstract, one corner per session
-$(TILE_VIEWS)/views.stamp: FORCE build/dbf_tile/placed.odb
-	@$(STAMP) $@ --files build/dbf_tile/placed.odb flow/common.tcl flow/views_tile.tcl constraints/dbf_tile.sdc
+# The top is built with the views of the final tile. CI has only the placed
+# tile and makes its views from that (TILE_VIEW_SOURCE=placed).
+TILE_VIEW_SOURCE ?= final
+TILE_VIEW_RUN = VIEW_SOURCE=$(TILE_VIEW_SOURCE) TYPICAL_LIB_FILES="$(TC_NLDM_LIB_FILES)"
+
+$(TILE_VIEWS)/views.stamp: FORCE build/dbf_tile/$(TILE_VIEW_SOURCE).odb
+	@$(STAMP) $@ --files build/dbf_tile/$(TILE_VIEW_SOURCE).odb flow/common.tcl flow/views_tile.tcl \
+		constraints/dbf_tile.sdc --settings TILE_VIEW_SOURCE=$(TILE_VIEW_SOURCE)
 
 $(TILE_VIEWS)/dbf_tile_slow.lib $(TILE_VIEWS)/dbf_tile.lef &: $(TILE_VIEWS)/views.stamp
-	@echo "dbf_tile: slow view and LEF"
-	@VIEW_CORNER=slow $(call RUN_STAGE,dbf_tile,views_slow,views_tile.tcl)
+	@echo "dbf_tile: slow view and LEF from $(TILE_VIEW_SOURCE).odb"
+	@$(TILE_VIEW_RUN) VIEW_CORNER=slow $(call RUN_STAGE,dbf_tile,views_slow,views_tile.tcl)
 
 $(TILE_VIEWS)/dbf_tile_fast.lib: $(TILE_VIEWS)/views.stamp
-	@echo "dbf_tile: fast view"
-	@VIEW_CORNER=fast $(call RUN_STAGE,dbf_tile,views_fast,views_tile.tcl)
+	@echo "dbf_tile: fast view from $(TILE_VIEW_SOURCE).odb"
+	@$(TILE_VIEW_RUN) VIEW_CORNER=fast $(call RUN_STAGE,dbf_tile,views_fast,views_tile.tcl)
 
 # The typical view serves sign-off's power and IR runs at the top.
 $(TILE_VIEWS)/dbf_tile_typical.lib: $(TILE_VIEWS)/views.stamp
-	@echo "dbf_tile: typical view"
-	@VIEW_CORNER=typical TYPICAL_LIB_FILES="$(TC_NLDM_LIB_FILES)" \
-		$(call RUN_STAGE,dbf_tile,views_typical,views_tile.tcl)
+	@echo "dbf_tile: typical view from $(TILE_VIEW_SOURCE).odb"
+	@$(TILE_VIEW_RUN) VIEW_CORNER=typical $(call RUN_STAGE,dbf_tile,views_typical,views_tile.tcl)
 
 views-tile: $(TILE_VIEWS)/dbf_tile.lef $(TILE_VIEWS)/dbf_tile_slow.lib $(TILE_VIEWS)/dbf_tile_fast.lib \
 	$(TILE_VIEWS)/dbf_tile_typical.lib
@@ -214,3 +219,19 @@ include flow/backend_tile.mk
 include flow/backend_top.mk
 
 include flow/checks.mk
+
+# sign-off
+# Every level from its RTL to GDS, signoff on each, then the project's own
+# checks on what signoff wrote. Use make -k, so that a level that fails does
+# not stop the other one or the checks.
+SIGNOFF_CORES ?= 8
+.PHONY: signoff signoff-tile signoff-top
+
+signoff-tile: build/dbf_tile/final.gds
+	signoff run signoff/dbf_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/dbf_tile
+
+signoff-top: build/dbf_top/final.gds build/dbf_tile/final.gds views-tile
+	signoff run signoff/dbf_top.toml -j $(SIGNOFF_CORES) --out build/signoff/dbf_top
+
+signoff: signoff-tile signoff-top
+	$(MAKE) checks

@@ -12,26 +12,32 @@ export CLOCK_ROUTING_LAYERS = M4-M5
 # The top sees hold inside a tile some 5 ps worse than the tile alone does.
 export HOLD_SLACK_MARGIN = 10
 export HOLD_BUFFER_PERCENT = 20
+export ECO_HOLD_MARGIN = 5
 
 # routing
-export ROUTE_LAYER_ADJUSTMENT = 0.25
-export ANTENNA_ITERATIONS = 3
+# The stock 0.25 on every layer left M2 and M3 half full and M4 and M5 near
+# 10%, and the detailed route took over two hours. Reserving more of M2 and
+# M3 moves wiring up (M2 to M5 at 21, 30, 24 and 19% of their tracks).
+export ROUTE_LAYER_ADJUSTMENT = M2:0.65 M3:0.5 M4:0.15 M5:0.15
 export FILL_MASTERS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
 	DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 
 BACKEND_ENV = SHIFT_SDC=constraints/dbf_tile_shift.sdc
-BACKEND_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_WIRE_LAYER \
-	CLOCK_ROUTING_LAYERS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SETUP_SLACK_MARGIN DONT_USE_CELLS \
-	ROUTE_LAYER_ADJUSTMENT ANTENNA_ITERATIONS FILL_MASTERS
+SETTINGS_tile_cts = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_WIRE_LAYER \
+	CLOCK_ROUTING_LAYERS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SETUP_SLACK_MARGIN DONT_USE_CELLS
+SETTINGS_tile_grt = $(SETTINGS_tile_cts) ROUTE_LAYER_ADJUSTMENT
+SETTINGS_tile_routed = CLOCK_ROUTING_LAYERS
+SETTINGS_tile_eco = CLOCK_ROUTING_LAYERS SETUP_SLACK_MARGIN ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS
+SETTINGS_tile_final = CLOCK_WIRE_LAYER CLOCK_ROUTING_LAYERS FILL_MASTERS
 
-.PHONY: cts-tile grt-tile route-tile final-tile gds-tile views-tile-routed picture-tile backend-tile
+.PHONY: cts-tile grt-tile route-tile eco-tile final-tile gds-tile picture-tile backend-tile
 
 # stage, input, script
 define tile_backend_stage
 build/dbf_tile/$(1).stamp: FORCE build/dbf_tile/$(2)
 	@$$(STAMP) $$@ --files build/dbf_tile/$(2) flow/common.tcl flow/backend.tcl flow/$(3) \
 		constraints/dbf_tile.sdc constraints/dbf_tile_shift.sdc \
-		--settings $$(foreach name,$$(BACKEND_SETTINGS),"$$(name)=$$($$(name))") THREADS=$$(THREADS_dbf_tile)
+		--settings $$(foreach name,$$(SETTINGS_tile_$(1)),"$$(name)=$$($$(name))") THREADS=$$(THREADS_dbf_tile)
 
 build/dbf_tile/$(1).odb: build/dbf_tile/$(1).stamp
 	@mkdir -p build/dbf_tile/logs build/dbf_tile/reports
@@ -42,7 +48,8 @@ endef
 $(eval $(call tile_backend_stage,cts,placed.odb,cts.tcl))
 $(eval $(call tile_backend_stage,grt,cts.odb,global_route.tcl))
 $(eval $(call tile_backend_stage,routed,grt.odb,detail_route.tcl))
-$(eval $(call tile_backend_stage,final,routed.odb,finish.tcl))
+$(eval $(call tile_backend_stage,eco,routed.odb,eco.tcl))
+$(eval $(call tile_backend_stage,final,eco.odb,finish.tcl))
 
 # GDS, streamed by KLayout from the final DEF with the platform's layer map
 build/dbf_tile/final.gds: build/dbf_tile/final.odb flow/stream_gds.py
@@ -52,32 +59,17 @@ build/dbf_tile/final.gds: build/dbf_tile/final.odb flow/stream_gds.py
 		-rd gds="$(GDS_FILES)" -r flow/stream_gds.py > build/dbf_tile/logs/gds.log 2>&1 \
 		|| { tail -20 build/dbf_tile/logs/gds.log; exit 1; }
 
-# Views for the top from the final tile, one corner per session. They go to
-# the same folder as the placed abstract, so a later `make views-tile` after a
-# change of placed.odb writes over them.
-$(TILE_VIEWS)/views_final.stamp: FORCE build/dbf_tile/final.odb
-	@$(STAMP) $@ --files build/dbf_tile/final.odb flow/common.tcl flow/views_tile.tcl constraints/dbf_tile.sdc
-
-$(TILE_VIEWS)/views_final.done: $(TILE_VIEWS)/views_final.stamp
-	@for corner in slow fast typical; do \
-		echo "dbf_tile: $$corner view from final.odb"; \
-		VIEW_SOURCE=final VIEW_CORNER=$$corner TYPICAL_LIB_FILES="$(TC_NLDM_LIB_FILES)" \
-			$(call RUN_STAGE,dbf_tile,views_final_$$corner,views_tile.tcl); \
-	done
-	@touch $@
-
-views-tile-routed: $(TILE_VIEWS)/views_final.done
-
 # layout picture
 doc/images/dbf_tile.png: build/dbf_tile/final.gds flow/picture.py
 	@mkdir -p doc/images
 	klayout -zz -rd gds=build/dbf_tile/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ \
-		-rd width=800 -r flow/picture.py
+		-rd width=800 -rd layers="M2 M3 M4 M5" -r flow/picture.py
 
 cts-tile: build/dbf_tile/cts.odb
 grt-tile: build/dbf_tile/grt.odb
 route-tile: build/dbf_tile/routed.odb
+eco-tile: build/dbf_tile/eco.odb
 final-tile: build/dbf_tile/final.odb
 gds-tile: build/dbf_tile/final.gds
 picture-tile: doc/images/dbf_tile.png
-backend-tile: gds-tile views-tile-routed
+backend-tile: gds-tile views-tile

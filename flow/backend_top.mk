@@ -2,7 +2,6 @@
 
 # The top's back end runs at 4 threads beside the tile's.
 THREADS_TOP_BACKEND ?= 4
-TOP_BE = build/top_be
 
 # clock tree and repair
 export TOP_TRUNK_CELL = BUFx24_ASAP7_75t_L
@@ -16,10 +15,15 @@ export TOP_SRAM_CLOCK_LEAD = 40
 export TOP_SRAM_STAGE_DELAY = 70
 export TOP_SRAM_FEED_DISTANCE = 80
 export TOP_HOLD_SLACK_MARGIN = 5
+export TOP_HOLD_BUFFER_PERCENT = 5
 
 # routing
-export TOP_LAYER_ADJUSTMENT = 0.15
-export TOP_CLOCK_LAYERS = M2-M7
+# As in the tile, M2 and M3 are kept lighter, which moved the tile's wiring up
+# and sped its detailed route.
+export TOP_LAYER_ADJUSTMENT = M2:0.65 M3:0.5 M4:0.15 M5:0.15 M6:0.15 M7:0.15
+# Clock nets keep off M2 and M3, where the trunk's 99 um from the spine's west
+# end to the root went at 46 ohm/um (top-be-3, 90 ps late at global route).
+export TOP_CLOCK_LAYERS = M4-M7
 
 # fill
 export TOP_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
@@ -28,9 +32,12 @@ SETTINGS_dbf_top_cts = TOP_TRUNK_CELL TOP_CTS_ARGS TOP_BALANCE_STEPS TOP_BALANCE
 	TOP_SRAM_CLOCK_LEAD TOP_SRAM_STAGE_DELAY TOP_SRAM_FEED_DISTANCE SETUP_SLACK_MARGIN TOP_HOLD_SLACK_MARGIN DONT_USE_CELLS
 SETTINGS_dbf_top_grt = TOP_LAYER_ADJUSTMENT TOP_CLOCK_LAYERS SETUP_SLACK_MARGIN DONT_USE_CELLS
 SETTINGS_dbf_top_routed =
+SETTINGS_dbf_top_eco = TOP_CLOCK_LAYERS SETUP_SLACK_MARGIN TOP_HOLD_SLACK_MARGIN TOP_HOLD_BUFFER_PERCENT DONT_USE_CELLS
 SETTINGS_dbf_top_final = TOP_FILL_CELLS
 
 RUN_TOP_STAGE = $(call STAGE_ENV,dbf_top) THREADS=$(THREADS_TOP_BACKEND) TYPICAL_LIB_FILES="$(TC_NLDM_LIB_FILES)" \
+	CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_LAYERS) ECO_HOLD_MARGIN=$(TOP_HOLD_SLACK_MARGIN) \
+	HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS_TOP_BACKEND) flow/$(2) \
 	> build/dbf_top/logs/$(1).log 2>&1 || { tail -20 build/dbf_top/logs/$(1).log; exit 1; }; \
 	$(PYTHON) flow/log_check.py build/dbf_top/logs/$(1).log
@@ -51,47 +58,38 @@ endef
 $(eval $(call top_backend_stage,cts,placed.odb,cts_top.tcl clock_top.tcl))
 $(eval $(call top_backend_stage,grt,cts.odb,grt_top.tcl clock_top.tcl))
 $(eval $(call top_backend_stage,routed,grt.odb,route_top.tcl))
-$(eval $(call top_backend_stage,final,routed.odb,finish_top.tcl clock_top.tcl))
+$(eval $(call top_backend_stage,eco,routed.odb,eco.tcl))
+$(eval $(call top_backend_stage,final,eco.odb,finish_top.tcl clock_top.tcl))
 
 # GDS
-# The tile's own GDS is merged once its back end has written it. Until then
-# the tiles stay empty cells, as do the SRAMs, for which the platform ships
-# no GDS.
-TILE_GDS = $(wildcard build/dbf_tile/final.gds)
-SRAM_GDS = $(wildcard $(PLATFORM_DIR)/gds/fakeram7_256x32.gds $(PLATFORM_DIR)/gds/fakeram_256x64.gds)
-
-build/dbf_top/final.gds: build/dbf_top/final.odb flow/gds_top.py $(TILE_GDS)
+# The tile's GDS is merged as a block. The platform ships no GDS for the
+# SRAMs, which stay empty cells.
+build/dbf_top/final.gds: build/dbf_top/final.odb flow/stream_gds.py build/dbf_tile/final.gds
 	@echo "dbf_top: GDS, log in build/dbf_top/logs/gds.log"
-	@klayout -zz -rd in_def=build/dbf_top/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH_FILE) \
+	@klayout -zz -rd in_def=build/dbf_top/final.def -rd out=$@ -rd top=dbf_top -rd tech_file=$(KLAYOUT_TECH_FILE) \
 		-rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(abspath $(MACROS_dbf_top_LEFS))" \
-		-rd gds="$(GDS_FILES) $(SRAM_GDS) $(TILE_GDS)" -r flow/gds_top.py \
-		> build/dbf_top/logs/gds.log 2>&1 || { tail -20 build/dbf_top/logs/gds.log; exit 1; }
-	@grep -E "^(merged|missing|written)" build/dbf_top/logs/gds.log
+		-rd gds="$(GDS_FILES)" -rd blocks=build/dbf_tile/final.gds -rd allow_empty="fakeram.*" \
+		-r flow/stream_gds.py > build/dbf_top/logs/gds.log 2>&1 || { tail -20 build/dbf_top/logs/gds.log; exit 1; }
+	@grep -E "^\[(INFO|ERROR)\]" build/dbf_top/logs/gds.log
 
-# power feed points on the M9 straps, for the sign-off configuration
-$(TOP_BE)/power_sources.toml: build/dbf_top/final.odb flow/power_sources_top.py
-	@mkdir -p $(TOP_BE)
-	$(OPENROAD) -python -no_init -no_splash -exit flow/power_sources_top.py build/dbf_top/final.odb --pitch 40 \
-		$(QUIET_LEAKS) > $@
-
-# sign-off on a scratch configuration that points at this back end's files
-$(TOP_BE)/dbf_top.toml: signoff/dbf_top.toml $(TOP_BE)/power_sources.toml flow/signoff_config_top.py
-	$(PYTHON) flow/signoff_config_top.py signoff/dbf_top.toml $(TOP_BE)/power_sources.toml \
-		--odb build/dbf_top/final.odb --gds build/dbf_top/final.gds --tile-gds "$(TILE_GDS)" > $@
-
-signoff-top-backend: $(TOP_BE)/dbf_top.toml build/dbf_top/final.gds
-	signoff run $(TOP_BE)/dbf_top.toml --out $(TOP_BE)/signoff
+# Power feed points on the M9 straps, for signoff/dbf_top.toml. They follow the
+# grid, so the printed lines are pasted into [power] whenever grid_top.tcl
+# moves a strap.
+power-sources-top: build/dbf_top/grid.odb
+	@$(OPENROAD) -python -no_init -no_splash -exit flow/power_sources_top.py build/dbf_top/grid.odb --pitch 40 \
+		$(QUIET_LEAKS)
 
 # layout picture
-doc/images/dbf_top.png: build/dbf_top/final.gds flow/picture_top.py
+doc/images/dbf_top.png: build/dbf_top/final.gds flow/picture.py
 	@mkdir -p doc/images
-	klayout -zz -rd gds=build/dbf_top/final.gds -rd out=$@ -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
-		-r flow/picture_top.py
+	klayout -zz -rd gds=build/dbf_top/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ \
+		-rd width=800 -rd layers="M5 M6 M7 M8 M9" -r flow/picture.py
 
-.PHONY: cts-top grt-top route-top final-top gds-top signoff-top-backend picture-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top power-sources-top picture-top
 cts-top: build/dbf_top/cts.odb
 grt-top: build/dbf_top/grt.odb
 route-top: build/dbf_top/routed.odb
+eco-top: build/dbf_top/eco.odb
 final-top: build/dbf_top/final.odb
 gds-top: build/dbf_top/final.gds
 picture-top: doc/images/dbf_top.png

@@ -1,8 +1,8 @@
 # The project's own checks beside signoff, and their bad cases
 
 CHECKS = build/checks
-TILE_SIGNOFF ?= build/tile_be/signoff
-TOP_SIGNOFF ?= build/top_be/signoff
+TILE_SIGNOFF ?= build/signoff/dbf_tile
+TOP_SIGNOFF ?= build/signoff/dbf_top
 
 # CHECK_STAGE=placed runs the netlist and database checks on the placed
 # levels, before they are routed and signed off.

@@ -146,6 +146,8 @@ estimate_parasitics -placement
 set target [expr {[register_mean slow] - $::env(TOP_SRAM_CLOCK_LEAD)}]
 set candidates {}
 foreach buffer [tree_buffers $root_net $tile_tree] {
+    # the builder's dummy loads drive nothing
+    if {[output_net $buffer] eq "NULL"} continue
     lappend candidates [list $buffer [pin_location [$buffer findITerm Y]] \
         [clock_arrival [get_pins [$buffer getName]/Y] slow max]]
 }

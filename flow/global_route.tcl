@@ -9,7 +9,10 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # routing resources
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+foreach setting $::env(ROUTE_LAYER_ADJUSTMENT) {
+    lassign [split $setting :] layer adjustment
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -8,11 +8,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # layers
 # Tiles are crossed on M6 and M7 only, which their LEF obstructions enforce.
-# Holding the non-leaf clock nets to M6 and M7 (set_routing_layers -clock)
-# left their double-spaced nets in overflow there for many passes, so the
-# clock takes the signal layers.
+# Holding the clock nets to M6 and M7 left their double-spaced nets in
+# overflow there for many passes, so the clock gets M4 to M7.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(TOP_LAYER_ADJUSTMENT)
+foreach setting $::env(TOP_LAYER_ADJUSTMENT) {
+    lassign [split $setting :] layer adjustment
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -congestion_iterations 10 \
     -allow_congestion -verbose

@@ -12,10 +12,7 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
-set source placed
-if {[info exists ::env(VIEW_SOURCE)]} {
-    set source $::env(VIEW_SOURCE)
-}
+set source $::env(VIEW_SOURCE)
 read_db $build_dir/$source.odb
 
 # The views are timed without port drivers, since a driver on clk would
@@ -25,10 +22,10 @@ if {$source ne "placed"} {
     set ::clock_tree_built 1
 }
 read_constraints
-if {$source eq "placed"} {
-    estimate_parasitics -placement
-} else {
+if {$source in {final routed}} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
 }
 
 file mkdir $build_dir/views

@@ -11,7 +11,7 @@ declare -A commands=(
   [model]="python3 -m pytest -q tests/test_model.py"
   [function-top]="signoff run signoff/dbf_top.toml --only lock,design,bench,coverage,mutants --out $out/function_top"
   [function-tile]="signoff run signoff/dbf_tile.toml --only lock,design,bench,coverage,mutants --out $out/function_tile"
-  [flow]="make ci-tile early-tile early-top"
+  [flow]="make ci-tile early-tile early-top TILE_VIEW_SOURCE=placed"
   [checks]="make test-checks"
 )
 

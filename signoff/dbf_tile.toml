@@ -3,7 +3,8 @@ design = "designs/dbf_tile.json"
 
 [files]
 synth = "build/dbf_tile/synth.v"
-odb = "build/dbf_tile/placed.odb"
+odb = "build/dbf_tile/final.odb"
+gds = "build/dbf_tile/final.gds"
 
 [[mode]]
 name = "func"
