@@ -287,14 +287,28 @@ mode ``test_mode`` and ``scan_en`` are held high.
 Clocking
 --------
 
-``clk`` enters at the south-west corner. A trunk on M6 and M7 runs to a root in
-the spine beside the centre column, and a balanced tree feeds the eight tile
-clock pins, the SRAMs and the top's registers. The insertion delay from the pin
-to any register is at most 595 ps and the skew at most 100 ps. We split this as
-230 ps of insertion and 35 ps of skew inside a tile and 330 ps from the pin to
-any tile clock pin, leaving 35 ps for the top's balance. The SRAM clock pins
-may lead the registers, which gives the macros' 50 ps of hold without buffer
-chains. ``cfg_clk`` is small and local to the register port.
+``clk`` enters at the south-west corner. A trunk runs up the west edge to the
+spine and along it to a root beside the centre column, and a balanced tree
+feeds the eight tile clock pins, the SRAMs and the top's registers. The
+insertion delay from the pin to any register is at most 595 ps and the skew at
+most 100 ps. We split this as 230 ps of insertion and 35 ps of skew inside a
+tile and 330 ps from the pin to any tile clock pin, leaving 35 ps for the top's
+balance. The SRAM clock pins may lead the registers, which gives the macros'
+50 ps of hold without buffer chains. ``cfg_clk`` is small and local to the
+register port.
+
+The top's tree is built in three parts. The trunk is two BUFx24, one where it
+reaches the spine and one at the root. The tiles hang on their own branch,
+a BUFx24 between the two tile pairs of each half of the die and a BUFx24 at
+each tile pin, so that every tile pin sees the same three stages from the
+root. The tree builder makes the register tree from the root and every gated
+clock, and BUFx4 stages ahead of it delay the top's registers until they meet
+the tiles' registers (the tile pin's arrival plus the tile's own insertion
+from its timing view). Each SRAM gets a BUFx4 from the register-tree net
+whose arrival comes closest to a 40 ps lead on the registers. The
+leads reached are in the run records, since the choice is coarse. Clock nets are
+routed on M4 to M7. Held to M6 and M7 alone, their double-spaced nets could
+not be routed without overflow, and on M2 and M3 the trunk was 90 ps late.
 
 Floorplan
 ---------

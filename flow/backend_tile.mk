@@ -12,25 +12,24 @@ export CLOCK_ROUTING_LAYERS = M4-M5
 # The top sees hold inside a tile some 5 ps worse than the tile alone does.
 export HOLD_SLACK_MARGIN = 10
 export HOLD_BUFFER_PERCENT = 20
-export ECO_HOLD_MARGIN = 5
 
 # routing
 # The stock 0.25 on every layer left M2 and M3 half full and M4 and M5 near
 # 10%, and the detailed route took over two hours. Reserving more of M2 and
 # M3 moves wiring up (M2 to M5 at 21, 30, 24 and 19% of their tracks).
 export ROUTE_LAYER_ADJUSTMENT = M2:0.65 M3:0.5 M4:0.15 M5:0.15
-export FILL_MASTERS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-	DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Plain fillers of both Vt flavors, each beside cells of its own implant.
+# Decap cells added after routing can break the spacing to wires.
+export FILL_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 BACKEND_ENV = SHIFT_SDC=constraints/dbf_tile_shift.sdc
 SETTINGS_tile_cts = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_WIRE_LAYER \
 	CLOCK_ROUTING_LAYERS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SETUP_SLACK_MARGIN DONT_USE_CELLS
 SETTINGS_tile_grt = $(SETTINGS_tile_cts) ROUTE_LAYER_ADJUSTMENT
 SETTINGS_tile_routed = CLOCK_ROUTING_LAYERS
-SETTINGS_tile_eco = CLOCK_ROUTING_LAYERS SETUP_SLACK_MARGIN ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS
 SETTINGS_tile_final = CLOCK_WIRE_LAYER CLOCK_ROUTING_LAYERS FILL_MASTERS
 
-.PHONY: cts-tile grt-tile route-tile eco-tile final-tile gds-tile picture-tile backend-tile
+.PHONY: cts-tile grt-tile route-tile final-tile gds-tile picture-tile backend-tile
 
 # stage, input, script
 define tile_backend_stage
@@ -48,8 +47,7 @@ endef
 $(eval $(call tile_backend_stage,cts,placed.odb,cts.tcl))
 $(eval $(call tile_backend_stage,grt,cts.odb,global_route.tcl))
 $(eval $(call tile_backend_stage,routed,grt.odb,detail_route.tcl))
-$(eval $(call tile_backend_stage,eco,routed.odb,eco.tcl))
-$(eval $(call tile_backend_stage,final,eco.odb,finish.tcl))
+$(eval $(call tile_backend_stage,final,routed.odb,finish.tcl))
 
 # GDS, streamed by KLayout from the final DEF with the platform's layer map
 build/dbf_tile/final.gds: build/dbf_tile/final.odb flow/stream_gds.py
@@ -63,12 +61,11 @@ build/dbf_tile/final.gds: build/dbf_tile/final.odb flow/stream_gds.py
 doc/images/dbf_tile.png: build/dbf_tile/final.gds flow/picture.py
 	@mkdir -p doc/images
 	klayout -zz -rd gds=build/dbf_tile/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ \
-		-rd width=800 -rd layers="M2 M3 M4 M5" -r flow/picture.py
+		-rd width=800 -rd layers="40 50" -r flow/picture.py
 
 cts-tile: build/dbf_tile/cts.odb
 grt-tile: build/dbf_tile/grt.odb
 route-tile: build/dbf_tile/routed.odb
-eco-tile: build/dbf_tile/eco.odb
 final-tile: build/dbf_tile/final.odb
 gds-tile: build/dbf_tile/final.gds
 picture-tile: doc/images/dbf_tile.png

@@ -1,7 +1,6 @@
 # dbf_top back end: clock tree, routing, fill, GDS and sign-off
 
-# The top's back end runs at 4 threads beside the tile's.
-THREADS_TOP_BACKEND ?= 4
+THREADS_TOP_BACKEND ?= 8
 
 # clock tree and repair
 export TOP_TRUNK_CELL = BUFx24_ASAP7_75t_L
@@ -15,7 +14,6 @@ export TOP_SRAM_CLOCK_LEAD = 40
 export TOP_SRAM_STAGE_DELAY = 70
 export TOP_SRAM_FEED_DISTANCE = 80
 export TOP_HOLD_SLACK_MARGIN = 5
-export TOP_HOLD_BUFFER_PERCENT = 5
 
 # routing
 # As in the tile, M2 and M3 are kept lighter, which moved the tile's wiring up
@@ -26,18 +24,15 @@ export TOP_LAYER_ADJUSTMENT = M2:0.65 M3:0.5 M4:0.15 M5:0.15 M6:0.15 M7:0.15
 export TOP_CLOCK_LAYERS = M4-M7
 
 # fill
-export TOP_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export TOP_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 SETTINGS_dbf_top_cts = TOP_TRUNK_CELL TOP_CTS_ARGS TOP_BALANCE_STEPS TOP_BALANCE_TOLERANCE TOP_DELAY_CELL \
 	TOP_SRAM_CLOCK_LEAD TOP_SRAM_STAGE_DELAY TOP_SRAM_FEED_DISTANCE SETUP_SLACK_MARGIN TOP_HOLD_SLACK_MARGIN DONT_USE_CELLS
 SETTINGS_dbf_top_grt = TOP_LAYER_ADJUSTMENT TOP_CLOCK_LAYERS SETUP_SLACK_MARGIN DONT_USE_CELLS
 SETTINGS_dbf_top_routed =
-SETTINGS_dbf_top_eco = TOP_CLOCK_LAYERS SETUP_SLACK_MARGIN TOP_HOLD_SLACK_MARGIN TOP_HOLD_BUFFER_PERCENT DONT_USE_CELLS
 SETTINGS_dbf_top_final = TOP_FILL_CELLS
 
 RUN_TOP_STAGE = $(call STAGE_ENV,dbf_top) THREADS=$(THREADS_TOP_BACKEND) TYPICAL_LIB_FILES="$(TC_NLDM_LIB_FILES)" \
-	CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_LAYERS) ECO_HOLD_MARGIN=$(TOP_HOLD_SLACK_MARGIN) \
-	HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS_TOP_BACKEND) flow/$(2) \
 	> build/dbf_top/logs/$(1).log 2>&1 || { tail -20 build/dbf_top/logs/$(1).log; exit 1; }; \
 	$(PYTHON) flow/log_check.py build/dbf_top/logs/$(1).log
@@ -58,8 +53,7 @@ endef
 $(eval $(call top_backend_stage,cts,placed.odb,cts_top.tcl clock_top.tcl))
 $(eval $(call top_backend_stage,grt,cts.odb,grt_top.tcl clock_top.tcl))
 $(eval $(call top_backend_stage,routed,grt.odb,route_top.tcl))
-$(eval $(call top_backend_stage,eco,routed.odb,eco.tcl))
-$(eval $(call top_backend_stage,final,eco.odb,finish_top.tcl clock_top.tcl))
+$(eval $(call top_backend_stage,final,routed.odb,finish_top.tcl clock_top.tcl))
 
 # GDS
 # The tile's GDS is merged as a block. The platform ships no GDS for the
@@ -83,13 +77,12 @@ power-sources-top: build/dbf_top/grid.odb
 doc/images/dbf_top.png: build/dbf_top/final.gds flow/picture.py
 	@mkdir -p doc/images
 	klayout -zz -rd gds=build/dbf_top/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ \
-		-rd width=800 -rd layers="M5 M6 M7 M8 M9" -r flow/picture.py
+		-rd width=800 -rd layers="50 55 60 65 70 75 80 85 90" -r flow/picture.py
 
-.PHONY: cts-top grt-top route-top eco-top final-top gds-top power-sources-top picture-top
+.PHONY: cts-top grt-top route-top final-top gds-top power-sources-top picture-top
 cts-top: build/dbf_top/cts.odb
 grt-top: build/dbf_top/grt.odb
 route-top: build/dbf_top/routed.odb
-eco-top: build/dbf_top/eco.odb
 final-top: build/dbf_top/final.odb
 gds-top: build/dbf_top/final.gds
 picture-top: doc/images/dbf_top.png

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 set ::clock_tree_built 1
-open_stage eco
+open_stage routed
 
 # every gap of every row, taps kept
 filler_placement $::env(FILL_MASTERS)

@@ -1,28 +1,26 @@
 # Layout picture of a GDS for the README and run records
-# klayout -zz -rd gds=... -rd lyp=... -rd out=... [-rd width=800] [-rd layers="M5 M6 ..."] -r flow/picture.py
+# klayout -zz -rd gds=... -rd lyp=... -rd out=... [-rd width=800] [-rd layers="20 30 ..."] -r flow/picture.py
 
 import pya
 
 width = int(globals().get("width", "800"))
-shown = globals().get("layers", "").split()
+shown = {int(number) for number in globals().get("layers", "").split()}
 
 view = pya.LayoutView()
 view.load_layout(gds, True)
-view.load_layer_props(lyp)
+view.load_layer_props(lyp, 0, False)
 view.max_hier()
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# At 800 px the cells' own layers are noise, so only the named layers (by
-# their names in the layer properties, drawing purpose) are drawn, the cell outlines with them.
+# At 800 px the cells' own layers, their outlines too, are noise, so only
+# the given GDS layers (drawing purpose) are drawn.
 if shown:
-    shown.append("BOUNDARY")
     layer = view.begin_layers()
     while not layer.at_end():
         properties = layer.current()
-        words = (properties.name or properties.source_name or "").split()
-        properties.visible = "drawing" in words and any(word in shown for word in words)
+        properties.visible = properties.source_layer in shown and properties.source_datatype == 0
         view.set_layer_properties(layer, properties)
         layer.next()
 

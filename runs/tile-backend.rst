@@ -86,6 +86,38 @@ route-1  detailed route of cts-2's grt.odb (8 threads, machine shared with CI ru
                   so that more of the wiring climbs to M4 and M5, judged at global route
                   by the layer split, should shorten the first iterations. Not tried.
 
-Not run or not checked yet: filler placement, final.odb, the GDS, the views from the
-routed tile, signoff on the routed tile, the layout picture of the routed tile, timing
-and clock insertion on extracted parasitics, IR drop.
+route-2  global route with per-layer adjustments, then detailed route, fill and GDS
+  grt             the same cts.odb, with adjustments of 0.65 on M2, 0.5 on M3 and 0.15
+                  on M4 and M5 in place of 0.25 everywhere. Trials of the global route
+                  alone on cts.odb (usage of each layer's adjusted resource):
+                    adjustment                 M2      M3      M4      M5
+                    0.25 everywhere          50.5%   50.5%   12.5%   10.0%
+                    0.55 0.45 0.15 0.15      62.7%   59.5%   24.7%   21.4%
+                    0.65 0.5 0.15 0.15       66.7%   60.3%   29.4%   22.9%
+                  The last moved 28,500 um of demand off M2 and 17,600 um off M3 at no
+                  cost in slack (slow setup +101.7 ps before repair). After repair:
+                  slow setup +99.3 ps, fast hold +9.6 ps, 31 more hold cells.
+  route           8 threads, 91 minutes (13:24 to 14:55), seven iterations:
+                    6,202   1,223   754   33   1   1   0
+                  against 8,021, 1,598, 1,330, 103 and 13 for route-1 in about the
+                  same time per pass early on. 108,900 um of wire, 234,853 vias.
+  extracted       slow setup +180.0 ps, slow hold +5.6 ps, fast setup +229.1 ps,
+                  fast hold -2.7 ps (TNS -15.4 ps, scan shift paths QN to SI timed in
+                  the func mode); clock insertion 156.1 to 179.4 ps, skew 23.3 ps
+                  over 2,022 register clock pins
+                    u_beam0.u_coefficients.staged_taps[7] QN -> port_taps[7] SI
+                      80.00 launch clock, 101.44 capture clock, -2.69 slack (VIOLATED)
+  hold ECO        repair_timing -hold on the routed database inserted 32 cells
+                  (64 nets), but the detailed route after global_route
+                  -start_incremental / -end_incremental in a new session re-routed
+                  every net (track assignment of 187,098 wires) and stood at 395,701
+                  markers at 60% of its first pass. It was stopped and the stage
+                  taken out of the flow. The 12 ps that hold lost from global route
+                  to extraction call for a larger hold margin at grt instead.
+  fill            plain fillers only; with the LVT fillers alone filler_placement
+                  stopped with DPL-0050 (no fillers for SLVTN), so both flavors are
+                  listed.
+  GDS             118 cells, 9 via cells, no error (flow/stream_gds.py)
+
+Not run or not checked yet: a hold ECO that routes only what it changes, and IR
+drop on the tile's own supply pins outside sign-off.

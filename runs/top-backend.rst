@@ -94,6 +94,38 @@ Power feed points
   strap crosses the east delay-line stack (171.5 to 179.9 um), whose nearest
   points are 3.6 um (VSS) and 6.2 um (VDD) from its edges.
 
+top-be-4  the same scripts on the tile's clock-tree views, clock nets on M4 to M7
+  views       make views-tile TILE_VIEW_SOURCE=cts: the tile's clk pin is 8.8 fF and its
+              insertion 204.1 ps at slow (max_clock_tree_path), 139.3 ps at fast. The
+              top was placed again on these views (slow setup -0.5 ps, fast hold
+              -13.4 ps before the tree, 20,633 cells).
+  cts         two balance stages in place of ten, and the SRAM feed skipped the tree
+              builder's dummy loads (the first run stopped with ODB-0440 on a buffer
+              that drives nothing). Slow, placement parasitics:
+                tile pins        311.1 to 314.8 ps (limit 330)
+                top registers    466.6 to 565.9 ps, mean 522.0 ps
+                tiles' registers 515.2 to 518.9 ps (pin plus the view's 204.1 ps)
+                SRAM clocks      42.9 ps ahead of the mean to 1.0 ps ahead
+              after repair: slow setup -1.6 ps (u_regs.rdata_held[5]), slow hold
+              -28.6 ps, fast hold -36.9 ps, 24,409 cells. Hold repair stopped early:
+                final |  0 |  45 |  0 | +0.4% | -37.304 | -141.619 | g_channel[0].u_delay.delay[0]$_DFF_P_/SI
+                [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+              The same repair_timing -hold run alone on cts.odb in a new session met
+              its 5 ps margin with 68 buffers, so a second hold pass belongs in the
+              stage. The misses are scan paths (QN to SI) between top registers whose
+              clocks lie 73 ps apart at fast.
+  grt         no overflow with 0.65 on M2, 0.5 on M3 and 0.15 above:
+                M2  24.4%  M3  17.7%  M4  23.7%  M5  16.4%  M6  14.4%  M7  1.6%
+              the clock nets took M4 to M6 (clk_trunk_0: 162 um on M4, 62 um on M6,
+              14 um on M5). On global-route parasitics:
+                tile pins        333.8 to 337.4 ps at slow, 4 to 7 ps over 330
+                top registers    494.8 to 586.7 ps, mean 548.7 ps
+              slow setup -1.1 ps, slow hold -45.0 ps, fast hold -51.2 ps (hold is not
+              repaired at this stage, see top-be-3)
+  route       started on 4 threads next to the tile's route, stopped after 23 minutes
+              at 40% of the first pass and started again on 8 threads; first pass
+              7,847 markers after 37 minutes
+
 Not run or not checked
   the routed tile's views (the whole clock and boundary timing above rests on the
   placed abstract), detailed routing to the end, fill, extraction, GDS, DRC, LVS,
