@@ -34,6 +34,15 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
 # the func SDC (test_mode and scan_en aside, which case analysis holds), so
 # the two can be read in turn in one session.
 read_sdc $::env(SHIFT_SDC)
+
+# scan_en and test_mode are constants in both modes, so no repair sees the
+# slew on their nets (45 scan-enable pins over 320 ps at SS in route-2).
+# Their case analysis is lifted for one electrical repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+read_sdc $::env(SHIFT_SDC)
+
 estimate_parasitics -placement
 puts "shift mode before hold repair: [slack_summary]"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
