@@ -36,11 +36,13 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
 read_sdc $::env(SHIFT_SDC)
 
 # scan_en and test_mode are constants in both modes, so no repair sees the
-# slew on their nets (45 scan-enable pins over 320 ps at SS in route-2).
-# Their case analysis is lifted for one electrical repair.
+# slew on their nets. In route-2 the test_mode net reached the clock gates'
+# SE pins at up to 411 ps at SS, over the 320 ps limit.
+# Their case analysis is lifted for one electrical repair, with a margin for
+# the wire that routing adds.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 read_sdc $::env(SHIFT_SDC)
 
 estimate_parasitics -placement

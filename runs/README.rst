@@ -5,9 +5,10 @@ Every run that decided something, in order. Figures are the flow's own
 reports at SS (setup) and FF (hold), with placement parasitics and ideal
 clocks unless the stage says otherwise. Hold before the clock tree is only
 indicative. Before global routing, overflow is the placer's routability
-estimate. No run has finished detailed routing yet, so DRC has not been run.
-The top's back-end runs use the placed tile's abstract, whose clock has no
-insertion delay, so their tile-boundary figures are not final.
+estimate. The signed-off row of the tile gives signoff's own figures
+(setup_slack_ns and hold_slack_ns over every mode and corner). top-be-3 used
+the placed tile's abstract, whose clock has no insertion delay, and top-be-4
+the tile's clock-tree views.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +149,46 @@ insertion delay, so their tile-boundary figures are not final.
      - -81.9
      -
      - -38.9
+     - 0
+     - not run
+     -
+     - top-backend.rst
+   * - tile route-2
+     - dbf_tile
+     - global route
+     - +99.3
+     - 0
+     - +9.6
+     - 0
+     - not run
+     - 2,935.9
+     - tile-backend.rst
+   * - tile route-2
+     - dbf_tile
+     - GDS, signed off (extracted, signoff)
+     - +114.0
+     - 0
+     - +4.1
+     - 0
+     - 0 router markers, drc passes
+     - 2,935.9
+     - tile-backend.rst, signoff-tile-1.rst
+   * - top-be-4
+     - dbf_top
+     - clock tree
+     - -1.6
+     - -1.6
+     - -36.9
+     -
+     - not run
+     -
+     - top-backend.rst
+   * - top-be-4
+     - dbf_top
+     - global route
+     - -1.1
+     - -1.1
+     - -51.2
      - 0
      - not run
      -

@@ -10,54 +10,55 @@ steers the beam's base delay to the upstream sum. It is hardened on ASAP7 in
 two levels: eight copies of the channel tile `dbf_tile` and the top `dbf_top`
 with ten SRAMs.
 
-![dbf_top after placement](doc/images/dbf_top_placed.png)
+![dbf_tile after routing, M4 and M5](doc/images/dbf_tile.png)
 
 ## Targets and results
 
-Figures come from the runs named in `runs/README.rst`, made on the RTL and flow
-of commit `aba1404` (placement) and `e0545be` (clock tree and global route).
-Nothing is signed off yet: neither level has finished detailed routing, so the
-timing figures come from the flow's own reports, not from `signoff`.
+Figures come from the runs named in `runs/README.rst`. The tile's are from
+sign-off of the routed tile (route-2, flow of commit `5817af9`, record
+`runs/signoff-tile-1.rst`). The top's come from the flow's own reports on the
+tile's clock-tree views (top-be-4), since the top has not finished detailed
+routing. Neither level is signed off.
 
 | target | required | measured | run |
 |---|---|---|---|
-| sample clock at SS 0.63 V 100 C | 833.3 ps | tile WNS +146.8 ps, top -2.2 ps after placement; tile +98.2 ps after global route | tile-5, top-3, tile cts-2 |
+| sample clock at SS 0.63 V 100 C | 833.3 ps | tile +114.0 ps setup, +4.1 ps hold at FF (signoff, extracted); top -1.1 ps setup, -51.2 ps hold at global route | tile route-2, top-be-4 |
 | throughput | 1 sum per cycle | 1.000 | bench `test=workload` |
 | partial sums in to out | at most 4 cycles | 3 | bench `test=limits` |
 | delay-word update to correlator input | at most 20 cycles | 19 | bench `test=refresh` |
 | register-file read | 1 cycle | 1 (exact tile latency checked) | bench, all runs |
-| tile size | about 27,000 cells | 19,072 | tile-5 |
-| top size | about 16,000 cells | 20,741 | top-3 |
-| SLVT share | at most 35% | tile 19.5%, top 7.5% | tile-5, top-3 |
-| tile outline | square, 58% starting utilization | 72.90 um, 57.7% | tile-5 |
+| tile size | about 27,000 cells | 20,025 placed (20,438 synthesized) | route-2 |
+| top size | about 16,000 cells | 24,426 placed with its clock tree | top-be-4 |
+| SLVT share | at most 35% | tile 18.6%, top 6.2% | route-2, top-be-4 |
+| tile outline | square, 58% starting utilization | 72.90 um, 57.7% (59.1% routed) | tile-5, route-2 |
 | top outline | 2:1 | 374.11 x 187.06 um | top-2 |
-| insertion delay, skew | 595 ps, 100 ps | tile alone 208.6 to 232.0 ps, 2 ps over its 230 ps share (skew 23.5 ps); flat figure not measured | tile cts-2 |
-| hold buffers | under 8% of tile area | 1.56% | tile cts-2 |
-| register-file read slack | not negative | +268.7 ps (beam 0), +274.8 ps (beam 1) | `scripts/design_shares.tcl` on the tile's clock tree |
-| static IR drop | 3% per rail | not measured | |
-| RTL coverage | 90% lines and branches | 100%, 100% | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 30 and 17, tile 30 and 16 | `signoff --only mutants` |
-| gate-level simulation | every run passes | passes on synthesized and placed netlists | `signoff --only gatesim` |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | tile alone 156.1 to 179.4 ps, skew 23.3 ps (extracted); top registers 494.8 to 586.7 ps and tile pins 333.8 to 337.4 ps at global route; flat figure not measured | route-2, top-be-4 |
+| hold buffers | under 8% of tile area | 1.64% | route-2 |
+| register-file read slack | not negative | +237.1 ps (beam 0), +259.7 ps (beam 1), extracted | route-2 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.19%; top not measured | route-2 |
+| RTL coverage | 90% lines and branches | 100%, 100% | signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | top 30 and 17, tile 30 and 16 | signoff mutants |
+| gate-level simulation | every run passes | passes on the tile's final netlist; top on its placed netlist | signoff gatesim |
 
 ## What is closed and what is open
 
 Closed: the specification and review table (`doc/`), the bit-exact model
-(`model/`), the full-size RTL, the self-checking testbench (twelve runs, plus a
-tile bench), and both levels placed on designed floorplans with scan chains and
-clock gates in. In a full `signoff` run on the placed databases, lock, design,
-bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, grid and macros pass at both levels. The project's own checks pass
-where their inputs exist: four-state reset simulation and scan shift on the
-placed netlists, SLVT and hold-buffer shares, register-file read slack.
+(`model/`), the full-size RTL (frozen, `runs/rtl-freeze.rst`), the
+self-checking testbench (twelve runs, plus a tile bench), coverage in CI,
+and the tile from RTL to GDS. Sign-off of the routed tile passes every check
+but one: electrical, where the `test_mode` net reaches 45 clock-gate
+test-enable pins at up to 411 ps against the 320 ps slew limit at SS. The
+clock-tree stage now repairs that net, and the tile is
+being rebuilt with it. The project's own checks pass on the tile's final
+netlist (scan shift through its four chains, SLVT and hold-buffer shares,
+register-file read slack).
 
-Open: detailed routing, GDS and everything that needs them (parasitics,
-timing with a real clock, power, IR drop, DRC, LVS) at both levels. The tile's
-first detailed route converged slowly (13 markers in its fifth pass, about
-two hours at 8 threads) and had not finished, and
-the top's clock tree misses the 330 ps budget to the tile pins on the placed
-tile's abstract (505.7 to 522.8 ps). `signoff/pending` lists every open item
-with its figure. Mutant survivors and what was tried against them are in
-`doc/verification.rst`.
+Open: the top's detailed route, GDS and sign-off, the project's flat timing
+and IR sum across both levels, the four-state reset simulation and scan shift
+on the top's final netlist, a hold ECO that reroutes only what it changes, and
+`make signoff` from a clean checkout, which has not been run. `signoff/pending`
+lists every open item with its figure. Mutant survivors and what was tried
+against them are in `doc/verification.rst`.
 
 ## Using it
 
@@ -69,7 +70,9 @@ Verilog, KLayout and Python 3 with pytest.
 |---|---|
 | `make ci` | the landing checks: model tests, function sign-off of both levels, the tile through placement, early sign-off of both levels, floorplan rules |
 | `make place-tile`, `make place-top` | synthesis and the placement stages of one level |
-| `make views-tile` | the tile's LEF and Liberty for the top |
+| `make views-tile` | the tile's LEF and Liberty for the top, from its final database (`TILE_VIEW_SOURCE=placed` or `cts` for earlier stages) |
+| `make gds-tile`, `make gds-top` | a level through clock tree, routing and fill to GDS |
+| `make -k signoff` | every level to GDS, `signoff` on each, then the project's own checks (`make checks`) |
 | `make test-model` | the model's own tests |
 | `signoff run signoff/dbf_top.toml` | sign-off of one level (`dbf_tile` alike) |
 
