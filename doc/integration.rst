@@ -63,7 +63,11 @@ stacks in the centre column. The static IR budget of 3% per rail is shared as
 Hand-off views
 --------------
 
-The flow is placed but not routed at both levels, so the final GDS, LEF,
-Liberty, netlist, SPEF and SDC of the block do not exist yet. The tile's
-abstract and Liberty that the top uses today come from the placed tile
-(``make views-tile``) and are estimates.
+The tile is routed. ``make gds-tile views-tile`` writes its GDS
+(``build/dbf_tile/final.gds``), netlist (``final.v``), DEF and database, and its
+abstract and Liberty for each corner from the final database, each corner in
+a session of its own (``build/dbf_tile/views/``). Sign-off writes its SPEF for
+each corner under ``build/signoff/dbf_tile/parasitics/``. The SDC is
+``constraints/dbf_tile.sdc`` (functional) and ``constraints/dbf_tile_shift.sdc``
+(scan shift). The top's final views follow the same pattern once it is
+routed.

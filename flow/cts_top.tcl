@@ -191,11 +191,26 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree cts_tree
 
+# test controls
+# scan_en and test_mode are constants in both modes, so no repair sees the
+# slew on their nets. Their case analysis is lifted for one electrical repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 20
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
 # setup and hold repair
-# The SRAM inputs need 50 ps of hold at both corners.
+# The SRAM inputs need 50 ps of hold at both corners. In top-be-4 the first
+# hold pass stopped 37 ps short (RSZ-0064), and a second one in a new session
+# met the margin, so a second pass follows legalization.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_SLACK_MARGIN) -setup_margin 0
 
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(TOP_HOLD_SLACK_MARGIN) -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -90,37 +90,41 @@ for {set index 0} {$index < 4} {incr index} {
 # The SRAMs stay upright, so their M4 supply rails run across the M5 straps.
 # Each stack of four delay lines is centred on the die. The outer tiles' lines
 # take the slots next to the spine, since their routes to the spine are longest.
+# Stacked SRAMs stand 1 um or more apart. Abutted, each lowest read-data
+# pin sat 24 nm short of the M4 spacing to the obstruction of the SRAM below,
+# and the detailed router could not clear the seven markers (top-be-4).
 set delay_srams [instances_of fakeram7_256x32]
-set stack_y [snap [expr {($height - 4 * $sram_height) / 2}] 2.16]
+set sram_pitch [snap_up [expr {$sram_height + 1.0}] 0.54]
+set stack_y [snap [expr {($height - 3 * $sram_pitch - $sram_height) / 2}] 2.16]
 set west_stack_x [snap_up [expr {$column_west + $pin_channel}] 0.432]
 set east_stack_x [snap_up [expr {$west_stack_x + $delay_width}] 0.432]
 foreach {channel_index slot} {1 0 0 1 4 2 5 3} {
     place_macro -macro_name [lindex $delay_srams $channel_index] \
-        -location [list $west_stack_x [expr {$stack_y + $slot * $sram_height}]] -orientation R0
+        -location [list $west_stack_x [expr {$stack_y + $slot * $sram_pitch}]] -orientation R0
 }
 foreach {channel_index slot} {2 0 3 1 7 2 6 3} {
     place_macro -macro_name [lindex $delay_srams $channel_index] \
-        -location [list $east_stack_x [expr {$stack_y + $slot * $sram_height}]] -orientation MY
+        -location [list $east_stack_x [expr {$stack_y + $slot * $sram_pitch}]] -orientation MY
 }
 
 # The tap tables stand on the spine, beam 0 below beam 1.
 set table_srams [instances_of fakeram_256x64]
 set table_x [snap_up [expr {$east_stack_x + $delay_width + $pin_channel}] 0.432]
-set table_y [snap [expr {($height - 2 * $sram_height) / 2}] 2.16]
+set table_y [snap [expr {($height - $sram_pitch - $sram_height) / 2}] 2.16]
 foreach sram $table_srams slot {0 1} {
-    place_macro -macro_name $sram -location [list $table_x [expr {$table_y + $slot * $sram_height}]] -orientation MY
+    place_macro -macro_name $sram -location [list $table_x [expr {$table_y + $slot * $sram_pitch}]] -orientation MY
 }
 
 # pin channels
 # The placer would fill the channels in front of the SRAM pins, and global
 # routing then overflows at their mouths. Soft blockages keep them for
 # routing and for the hold buffers that the SRAM inputs need.
-set stack_top [expr {$stack_y + 4 * $sram_height}]
+set stack_top [expr {$stack_y + 3 * $sram_pitch + $sram_height}]
 foreach {x_low x_high y_low y_high} [list \
     [expr {$west_stack_x - $pin_channel}] $west_stack_x $stack_y $stack_top \
     [expr {$east_stack_x + $delay_width}] $table_x $stack_y $stack_top \
     [expr {$table_x + $table_width}] [expr {$table_x + $table_width + $pin_channel}] \
-        $table_y [expr {$table_y + 2 * $sram_height}]] {
+        $table_y [expr {$table_y + $sram_pitch + $sram_height}]] {
     set blockage [odb::dbBlockage_create $block \
         [expr {round($x_low * $units)}] [expr {round($y_low * $units)}] \
         [expr {round($x_high * $units)}] [expr {round($y_high * $units)}]]
