@@ -193,3 +193,13 @@ the tile's clock-tree views.
      - not run
      -
      - top-backend.rst
+   * - top-be-4
+     - dbf_top
+     - detailed route, stopped in its 60th pass
+     -
+     -
+     -
+     - 0
+     - 7 router markers (SRAM pin to the SRAM below)
+     -
+     - top-backend.rst

@@ -123,14 +123,25 @@ top-be-4  the same scripts on the tile's clock-tree views, clock nets on M4 to M
               slow setup -1.1 ps, slow hold -45.0 ps, fast hold -51.2 ps (hold is not
               repaired at this stage, see top-be-3)
   route       started on 4 threads next to the tile's route, stopped after 23 minutes
-              at 40% of the first pass and started again on 8 threads; first pass
-              7,847 markers after 37 minutes
+              at 40% of the first pass and started again on 8 threads at 14:26.
+              Markers by pass: 7,847, 924, 702, 24, 10, 9, 9, then 7 from the eighth
+              pass on, each of them an M4 spacing marker between an SRAM's lowest
+              read-data pin and the obstruction of the SRAM abutted below it:
+                violation type: Metal Spacing
+                  srcs: inst:g_channel\[0\].u_delay.u_ram.u_macro net:g_channel\[4\].u_delay.ram_rdata\[0\]
+                  bbox = (162.8640, 92.6400) - (162.8880, 92.6880) on Layer M4
+              Six are in the delay-line stacks and one between the tap tables. The
+              router cannot clear them, and its later passes (1.7 minutes each,
+              13 minutes for the sixtieth) only repeated them. The run was stopped
+              at 18:00 in its sixtieth pass, so no routed database was saved. The
+              floorplan script now stacks the SRAMs 1.2 um apart (commit 17c99e2),
+              not yet run through the top.
 
-Not run or not checked
-  the routed tile's views (the whole clock and boundary timing above rests on the
-  placed abstract), detailed routing to the end, fill, extraction, GDS, DRC, LVS,
-  IR drop, the picture and every sign-off check; an M6/M7 trunk; hold repair on
-  global-route parasitics.
+Not run or not checked (top-be-3 and top-be-4)
+  detailed routing to the end, fill, extraction, GDS, DRC, LVS, IR drop, the
+  routed picture and every sign-off check of the routed top; the top built on the
+  final tile's views (top-be-4 used the tile's clock-tree views, whose insertion
+  is 204.1 ps against 179.4 ps extracted); hold repair on global-route parasitics.
 
 Before and after, from the stages' own reports:
 

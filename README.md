@@ -18,7 +18,9 @@ Figures come from the runs named in `runs/README.rst`. The tile's are from
 sign-off of the routed tile (route-2, flow of commit `5817af9`, record
 `runs/signoff-tile-1.rst`). The top's come from the flow's own reports on the
 tile's clock-tree views (top-be-4), since the top has not finished detailed
-routing. Neither level is signed off.
+routing. Neither level is signed off. Commits after `5817af9` change the tile's
+clock-tree stage and the top's floorplan and clock-tree stage, and the run
+records say which runs used them.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -53,12 +55,18 @@ being rebuilt with it. The project's own checks pass on the tile's final
 netlist (scan shift through its four chains, SLVT and hold-buffer shares,
 register-file read slack).
 
-Open: the top's detailed route, GDS and sign-off, the project's flat timing
-and IR sum across both levels, the four-state reset simulation and scan shift
-on the top's final netlist, a hold ECO that reroutes only what it changes, and
-`make signoff` from a clean checkout, which has not been run. `signoff/pending`
-lists every open item with its figure. Mutant survivors and what was tried
-against them are in `doc/verification.rst`.
+Open: the top. Its detailed route came down to seven M4 spacing markers,
+each between an SRAM's lowest read-data pin and the SRAM abutted below it,
+which the router could not clear, and it was stopped. The floorplan script now
+stacks the SRAMs 1.2 um apart, and the clock-tree stage gets a second hold pass
+and the test-mode net repair, but the top has not been rebuilt with them, so it
+has no GDS and its sign-off configuration still reads the placed database.
+Also open: the project's flat timing and IR sum across both levels, the
+four-state reset simulation and scan shift on the top's final netlist, a hold
+ECO that reroutes only what it changes, and `make signoff` from a clean
+checkout, which has not been run. `signoff/pending` lists every open item with
+its figure. Mutant survivors and what was tried against them are in
+`doc/verification.rst`.
 
 ## Using it
 
