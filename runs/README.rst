@@ -203,3 +203,13 @@ the tile's clock-tree views.
      - 7 router markers (SRAM pin to the SRAM below)
      -
      - top-backend.rst
+   * - tile route-3
+     - dbf_tile
+     - GDS, SIGNOFF PASS
+     - +111.8
+     - 0
+     - +3.8
+     - 0
+     - 0 router markers, drc passes
+     - 2,936.0
+     - tile-backend.rst, signoff-tile-2.rst

@@ -119,5 +119,19 @@ route-2  global route with per-layer adjustments, then detailed route, fill and 
                   listed.
   GDS             118 cells, 9 via cells, no error (flow/stream_gds.py)
 
+route-3  route-2 with the test_mode and scan_en nets repaired in the clock-tree stage
+  flow            commit 17c99e2 (the tile's scripts as at HEAD), built in a second
+                  checkout beside the top's route, at low priority until 18:00
+  cts             repair_design with its case analysis lifted: "Found 1 slew
+                  violations", "Inserted 2 buffers in 1 nets" (test_mode). The
+                  clock gates' SE pins went from 336..358 ps to 29..53 ps at SS on
+                  placement parasitics. Otherwise as cts-2: 630 hold cells, 1.58%.
+  grt             slow setup +97.6 ps, fast hold +10.0 ps, 26 more hold cells
+  route           seven passes, 6,150  983  820  55  5  5  0 markers
+  extracted       (flow) slow setup +180.0 ps, fast hold -2.7 ps, clock insertion
+                  156.1 to 179.4 ps, skew 23.3 ps; 20,022 cells
+  GDS             120 cells, 9 via cells, no error
+  signoff         SIGNOFF PASS (runs/signoff-tile-2.rst)
+
 Not run or not checked yet: a hold ECO that routes only what it changes, and IR
 drop on the tile's own supply pins outside sign-off.

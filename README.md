@@ -14,13 +14,13 @@ with ten SRAMs.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/README.rst`. The tile's are from
-sign-off of the routed tile (route-2, flow of commit `5817af9`, record
-`runs/signoff-tile-1.rst`). The top's come from the flow's own reports on the
-tile's clock-tree views (top-be-4), since the top has not finished detailed
-routing. Neither level is signed off. Commits after `5817af9` change the tile's
-clock-tree stage and the top's floorplan and clock-tree stage, and the run
-records say which runs used them.
+Figures come from the runs named in `runs/README.rst`. The tile is signed off
+(SIGNOFF PASS on route-3, flow of commit `17c99e2`, `runs/signoff-tile-2.rst`).
+Its figures below are from sign-off of route-2 (flow of commit `5817af9`,
+`runs/signoff-tile-1.rst`), which route-3 repeats within 3 ps. The top's
+come from the flow's own reports on the tile's clock-tree views (top-be-4), since the top has not finished detailed
+routing. The top is not signed off. Commits after `17c99e2` change only the top's
+flow and the documents.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -47,12 +47,12 @@ records say which runs used them.
 Closed: the specification and review table (`doc/`), the bit-exact model
 (`model/`), the full-size RTL (frozen, `runs/rtl-freeze.rst`), the
 self-checking testbench (twelve runs, plus a tile bench), coverage in CI,
-and the tile from RTL to GDS. Sign-off of the routed tile passes every check
-but one: electrical, where the `test_mode` net reaches 45 clock-gate
-test-enable pins at up to 411 ps against the 320 ps slew limit at SS. The
-clock-tree stage now repairs that net, and the tile is
-being rebuilt with it. The project's own checks pass on the tile's final
-netlist (scan shift through its four chains, SLVT and hold-buffer shares,
+and the tile from RTL to GDS with SIGNOFF PASS (route-3). Its first routed
+build missed only the slew limit on the `test_mode` net, which reached the 44
+clock gates' test-enable pins at up to 411 ps against 320 ps, since a net
+held constant in both modes was never repaired. The clock-tree stage now
+repairs it. The project's own checks pass on the routed tile's netlist of
+route-2 (scan shift through its four chains, SLVT and hold-buffer shares,
 register-file read slack).
 
 Open: the top. Its detailed route came down to seven M4 spacing markers,
