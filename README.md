@@ -10,7 +10,7 @@ steers the beam's base delay to the upstream sum. It is hardened on ASAP7 in
 two levels: eight copies of the channel tile `dbf_tile` and the top `dbf_top`
 with ten SRAMs.
 
-![dbf_tile after routing, M4 and M5](doc/images/dbf_tile.png)
+![dbf_tile after routing (route-2), M4 and M5](doc/images/dbf_tile.png)
 
 ## Targets and results
 
