@@ -18,9 +18,10 @@ Figures come from the runs named in `runs/README.rst`. The tile is signed off
 (SIGNOFF PASS on route-3, flow of commit `17c99e2`, `runs/signoff-tile-2.rst`).
 Its figures below are from sign-off of route-2 (flow of commit `5817af9`,
 `runs/signoff-tile-1.rst`), which route-3 repeats within 3 ps. The top's
-come from the flow's own reports on the tile's clock-tree views (top-be-4), since the top has not finished detailed
-routing. The top is not signed off. Commits after `17c99e2` change only the top's
-flow and the documents.
+come from the flow's own reports on the tile's clock-tree views (top-be-4),
+since the top has not finished detailed routing, and the top is not signed
+off. Commits after `17c99e2` change only the top's sign-off configuration,
+`signoff/pending`, `runs/` and the documents.
 
 | target | required | measured | run |
 |---|---|---|---|
