@@ -165,3 +165,148 @@ proc report_clock_tree {name} {
     report_clock_skew -scenes fast >> $report
     report_clock_latency -include_internal_latency -scenes slow >> $report
 }
+
+# clock pins of the top's own registers
+proc top_register_clock_pins {} {
+    set pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[$pin instance] cell] name] in {dbf_tile fakeram7_256x32 fakeram_256x64}} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# latest rising arrival at the top's registers, in ps
+proc register_max {corner} {
+    set latest 0.0
+    foreach pin [top_register_clock_pins] {
+        set time [clock_arrival $pin $corner max]
+        if {$time ne "" && $time > $latest} {
+            set latest $time
+        }
+    }
+    return $latest
+}
+
+# earliest and latest arrival over some pins, in ps
+proc arrival_range {pins corner} {
+    set times {}
+    foreach pin $pins {
+        set time [clock_arrival $pin $corner max]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {$times eq {}} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Tries a new buffer as each candidate cell and keeps the one whose score is
+# lowest. score is a command prefix that returns a number.
+proc fit_buffer {inst cells score} {
+    set best ""
+    set best_score inf
+    foreach cell $cells {
+        replace_cell [$inst getName] $cell
+        estimate_parasitics -placement
+        set value [{*}$score]
+        if {$value < $best_score} {
+            set best $cell
+            set best_score $value
+        }
+    }
+    replace_cell [$inst getName] $best
+    estimate_parasitics -placement
+    return [list $best $best_score]
+}
+
+# Takes a buffer out again: its loads go back onto its input net.
+proc drop_buffer {inst} {
+    set out_net [output_net $inst]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set in_net [$iterm getNet]
+        }
+    }
+    set name [$inst getName]
+    foreach iterm [$out_net getITerms] {
+        if {[[$iterm getInst] getName] eq $name} continue
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    estimate_parasitics -placement
+}
+
+# Nets that drive only the top's register clock pins, with those pins. A
+# leaf with an SRAM's or a gate's clock on it is left alone.
+proc leaf_nets {} {
+    set by_net {}
+    foreach pin [top_register_clock_pins] {
+        dict lappend by_net [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+    set leaves {}
+    dict for {name pins} $by_net {
+        # the tree builder's dummy loads, which drive nothing, don't count
+        set loads 0
+        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            if {[$iterm isInputSignal] && !([is_buffer [$iterm getInst]] && [output_net [$iterm getInst]] eq "NULL")} {
+                incr loads
+            }
+        }
+        if {$loads == [llength $pins]} {
+            dict set leaves $name $pins
+        }
+    }
+    return $leaves
+}
+
+# Leaf nets whose registers are clocked more than the window ahead of the
+# latest top register get a delay buffer at their driver, all in one round,
+# and then another round for those still ahead. A buffer of the given cell
+# adds some 30 ps to a leaf of 4 to 30 registers (top-be-6), less than the
+# window, so that no leaf is pushed past the latest register.
+proc equalize_leaves {window tolerance cell rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set leaves [leaf_nets]
+        set ranges {}
+        set latest 0.0
+        dict for {name pins} $leaves {
+            # leaves of cfg_clk have no arrival of clk
+            set range [arrival_range $pins slow]
+            if {$range eq {}} continue
+            dict set ranges $name $range
+            set latest [expr {max($latest, [lindex $range 1])}]
+        }
+        set floor [expr {$latest - $window}]
+        set added 0
+        set earliest inf
+        dict for {name pins} $leaves {
+            if {![dict exists $ranges $name]} continue
+            lassign [dict get $ranges $name] early late
+            set earliest [expr {min($earliest, $early)}]
+            if {$early >= $floor - $tolerance} continue
+            set location {}
+            foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set location [pin_location $iterm]
+                }
+            }
+            if {$location eq {}} continue
+            set loads {}
+            foreach pin $pins {
+                lappend loads [get_full_name $pin]
+            }
+            add_buffer $name $loads $cell $location clk_skew
+            incr added
+        }
+        utl::info FLW 147 [format "Skew round %d: leaves %.1f to %.1f ps, window from %.1f ps, %d delay buffers" \
+            $round $earliest $latest $floor $added]
+        if {$added == 0} break
+    }
+    estimate_parasitics -placement
+}

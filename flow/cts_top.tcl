@@ -89,20 +89,20 @@ foreach iterm [[$block findNet $root_net] getITerms] {
 
 # tile tree
 # The tiles' clock pins pair up north and south of the spine at four x
-# positions. Each tile gets a leaf buffer at its pin and each half of the die
-# a branch between its two pairs, fed straight from the root to keep the
-# insertion short. The east branch is 60 um further from the root, which
-# costs its tiles some 20 ps against the west ones.
+# positions. Each half of the die gets a branch buffer on the spine between
+# its two pairs, fed straight from the root to keep the insertion short, and
+# driving its four tile pins. On the final tile's views a pin is 8.8 fF, so
+# the leaf BUFx24 that each pin had (needed while the placed tile's view
+# showed its whole clock net, 556 fF) only added 38 ps (top-be-6: pins at 338
+# to 354 ps at global route against the split's 330). The east branch is 60 um
+# further from the root, which costs its tiles some 15 ps against the west ones.
 set tile_tree {}
 set halves {west {} east {}}
 foreach pin $tile_clock_pins {
     $pin connect [$block findNet $root_net]
     lassign [pin_location $pin] x y
-    set toward [expr {$y < $spine_y ? 1.5 : -1.5}]
     set tile [[$pin getInst] getName]
-    set leaf [add_buffer $root_net [list $tile/clk] $trunk_cell [list $x [expr {$y + $toward}]] clk_tile]
-    lappend tile_tree [$leaf getName]
-    dict lappend halves [expr {$x < $root_x ? "west" : "east"}] [list [$leaf getName]/A $x]
+    dict lappend halves [expr {$x < $root_x ? "west" : "east"}] [list $tile/clk $x]
 }
 foreach half {west east} {
     set pins {}
@@ -119,25 +119,48 @@ foreach half {west east} {
 
 # balance
 # The tiles' registers see the tile pin's arrival plus the tile's own
-# insertion from its Liberty view. The top's registers are delayed to meet
-# them by buffers ahead of the register tree, one at a time.
+# insertion from its Liberty view. The top's registers are delayed by buffers
+# ahead of the register tree, one at a time, until the tiles' registers sit in
+# the middle of the window that the skew step below leaves the top's ones in
+# (below their latest). Each buffer is tried as every delay cell and kept as
+# the one that comes closest, or taken out if none brings them closer. A
+# BUFx4 alone moved the top's registers 76 ps (top-be-5), past the tiles.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
+proc balance_error {window} {
+    return [expr {[tile_mean slow] - ([register_max slow] - $window / 2.0)}]
+}
 for {set step 0} {$step < $::env(TOP_BALANCE_STEPS)} {incr step} {
     estimate_parasitics -placement
-    set late [expr {[tile_mean slow] - [register_mean slow]}]
-    utl::info FLW 144 [format "Tiles' registers %.1f ps after the top's" $late]
+    set late [balance_error $::env(TOP_SKEW_WINDOW)]
+    utl::info FLW 144 [format "Tiles' registers %.1f ps after the middle of the top's window" $late]
     if {$late < $::env(TOP_BALANCE_TOLERANCE)} break
     set pins {}
     foreach inst $register_loads {
         lappend pins [$inst getName]/A
     }
-    set delay [add_buffer $root_net $pins $::env(TOP_DELAY_CELL) [list $root_x $spine_y] clk_balance]
+    set delay [add_buffer $root_net $pins [lindex $::env(TOP_DELAY_CELLS) 0] [list $root_x $spine_y] clk_balance]
+    lassign [fit_buffer $delay $::env(TOP_DELAY_CELLS) [list apply {{window} {
+        return [expr {abs([balance_error $window])}]}} $::env(TOP_SKEW_WINDOW)]] cell error
+    if {$error >= abs($late)} {
+        utl::info FLW 148 [format "No delay cell brings the tiles' registers closer than %.1f ps" $late]
+        drop_buffer $delay
+        break
+    }
+    utl::info FLW 149 [format "Balance buffer %s: %s" [$delay getName] $cell]
     set register_loads [list $delay]
 }
+
+# skew
+# The tree builder balances the gated branches coarsely: after it the top's
+# registers spread over 103 ps at slow (top-be-5), against 100 ps for the
+# whole hierarchy. Leaf nets clocked well ahead of the latest register get a
+# delay buffer each.
+equalize_leaves $::env(TOP_SKEW_WINDOW) $::env(TOP_SKEW_TOLERANCE) $::env(TOP_SKEW_CELL) 4
+report_clock_tree cts_skew
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a BUFx4 of its own, fed from the register-tree net nearby

@@ -30,9 +30,11 @@ global_route -end_incremental -congestion_iterations 10 -allow_congestion
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-# Hold is repaired after the tree only. On global-route parasitics the hold
-# repair sat in its first pass for over six minutes, twice, even with its
-# buffers capped at 1%.
+# Hold on global-route parasitics: top-be-5 read -25.3 ps at fast here after
+# the tree stage had met its margin, and nothing repairs hold after this
+# stage. (In top-be-3, on a tile view with a wrong clock, this repair sat in
+# its first pass for over six minutes and was left out.)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_SLACK_MARGIN) -setup_margin 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build_dir/reports/grt_congestion_final.rpt

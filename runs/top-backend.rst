@@ -137,6 +137,54 @@ top-be-4  the same scripts on the tile's clock-tree views, clock nets on M4 to M
               floorplan script now stacks the SRAMs 1.2 um apart (commit 17c99e2),
               not yet run through the top.
 
+top-be-5  commit 17c99e2 on the routed tile's views (route-3, make views-tile, 19:08)
+  views       final.odb of route-3: the tile's max_clock_tree_path is 157.1 ps at slow
+              and 92.5 ps at fast, against 204.1 and 139.3 ps on the clock-tree views.
+  floorplan   SRAMs stacked 1.2 um apart; 97 power feed points a net (95 before), which
+              signoff/dbf_top.toml now lists.
+  cts         one BUFx4 balance stage moved the top's registers 76 ps, from 30.8 ps
+              before the tiles' registers to 45.8 ps after them. Slow, placement
+              parasitics: top registers 464.6 to 568.0 ps (103.4 ps apart on their
+              own), tile pins 311.2 to 326.6 ps. The spread is the tree builder's:
+              the 2,000 registers off the root net (no clock gate) arrived 511.5 to
+              568.0 ps, four gated groups as early as 464.6 ps.
+  grt         top registers 475.9 to 584.5 ps, tile pins 322.1 to 330.7 ps; slow
+              setup -7.4 ps, fast hold -25.3 ps (no hold repair at this stage).
+  decision    the top's registers alone would break the 100 ps skew of the whole
+              hierarchy, so not routed.
+
+top-be-6  balance by delay-cell choice, skew step, hold repair at global route
+  cts         the balance stage now tries each of TOP_DELAY_CELLS and keeps the one
+              that puts the tiles' registers nearest the middle of a 50 ps window
+              below the latest top register, or none (none here: +12.1 ps). The
+              skew step then gives every leaf net that drives only top registers
+              and starts more than 55 ps before the latest one a BUFx4 at its
+              driver, in rounds: 113 then 8 buffers (the first try skipped leaves
+              that also carry the tree builder's dummy loads, and left 331
+              registers early). Slow: top registers 431.3 to 489.2 ps, tile pins
+              313.7 to 329.4 ps.
+  grt         top registers 455.8 to 512.0 ps, tile pins 338.2 to 353.9 ps (over the
+              330 ps split). Each tile pin had a BUFx24 leaf of 38 ps behind a
+              BUFx24 branch, a leftover from the placed tile's 556 fF pin.
+
+top-be-7  tile pins on the branch buffers directly (current grt.odb)
+  cts         slow: top registers 431.3 to 489.2 ps, tile pins 287.7 to 304.3 ps;
+              slow setup +0.8 ps, fast hold +4.1 ps, 23,782 cells.
+  grt         no overflow (M2 24.0%, M3 18.0%, M4 23.0%, M5 15.5%, M6 15.0%, M7
+              1.3%). Before repair slow setup -31.3 ps and fast hold -17.4 ps;
+              after setup and hold repair slow setup -7.0 ps, fast hold +3.2 ps,
+              24,522 cells, 3,439.2 um2.
+                top registers  452.3 to 529.1 ps at slow (76.8 ps apart)
+                tile pins      301.0 to 350.2 ps at slow: u_tile0, 1, 4 and 5
+                               (the west branch) 349.5 to 350.2 ps, over 330
+              The west branch's input comes 55 ps after the root's output
+              (33 ps in top-be-6): the root net took 51 um of M2 and 16 um of M3
+              after repair. On a fresh global route of cts.odb the east branch net
+              took 43 um of M2 too: the router does not count the tile branch
+              nets as clock nets, so TOP_CLOCK_LAYERS does not hold them. The
+              root buffer stands at x 202.3 um, not at the 156.9 um asked for.
+              Not yet fixed; routed as it is.
+
 Not run or not checked (top-be-3 and top-be-4)
   detailed routing to the end, fill, extraction, GDS, DRC, LVS, IR drop, the
   routed picture and every sign-off check of the routed top; the top built on the
