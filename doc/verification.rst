@@ -113,5 +113,6 @@ With ``test_mode`` high the clock gates are open, so the port's read-data
 register loads in every cycle in the netlist, while the RTL keeps its enable.
 The specification defines only the resets, ``dn_valid`` and the handshake in
 that mode, and the run now checks ``cfg_ack`` alone there. The tile's routed
-netlist passes too (sign-off of route-2, ``runs/signoff-tile-1.rst``). The
-top's routed netlist has not been simulated yet.
+netlist passes too (sign-off of route-2, ``runs/signoff-tile-1.rst``, and of
+route-3, ``runs/signoff-tile-2.rst``), and so does the top's routed netlist
+(sign-off of top-be-7, ``runs/signoff-top-1.rst``).

@@ -8,7 +8,7 @@ indicative. Before global routing, overflow is the placer's routability
 estimate. The signed-off row of the tile gives signoff's own figures
 (setup_slack_ns and hold_slack_ns over every mode and corner). top-be-3 used
 the placed tile's abstract, whose clock has no insertion delay, and top-be-4
-the tile's clock-tree views.
+the tile's clock-tree views; top-be-5 and later the routed tile's (route-3).
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +213,43 @@ the tile's clock-tree views.
      - 0 router markers, drc passes
      - 2,936.0
      - tile-backend.rst, signoff-tile-2.rst
+   * - top-be-5
+     - dbf_top
+     - global route (not routed: top registers 108.6 ps apart)
+     - -7.4
+     -
+     - -25.3
+     - 0
+     - not run
+     -
+     - top-backend.rst
+   * - top-be-6
+     - dbf_top
+     - global route (not routed: tile pins 338 to 354 ps)
+     - -7.9
+     - -7.9
+     - +4.2
+     - 0
+     - not run
+     - 3,412.8
+     - top-backend.rst
+   * - top-be-7
+     - dbf_top
+     - global route
+     - -7.0
+     - -7.4
+     - +3.2
+     - 0
+     - not run
+     - 3,439.2
+     - top-backend.rst
+   * - top-be-7
+     - dbf_top
+     - GDS, signed off with misses (extracted, signoff)
+     - -18.7
+     - -50.5
+     - -4.6
+     - 0
+     - 0 router markers, drc passes
+     - 3,440.8
+     - top-backend.rst, signoff-top-1.rst

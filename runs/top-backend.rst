@@ -184,8 +184,26 @@ top-be-7  tile pins on the branch buffers directly (current grt.odb)
               nets as clock nets, so TOP_CLOCK_LAYERS does not hold them. The
               root buffer stands at x 202.3 um, not at the 156.9 um asked for.
               Not yet fixed; routed as it is.
+  route       8 threads, 20:40 to 22:04. Markers by pass: 7,332 (22 minutes),
+              798, 525, 12, 0. No SRAM spacing marker: the 1.2 um gaps cleared
+              the seven of top-be-4.
+  final       fill, then extraction by the flow (one SPEF, read for each
+              corner). The first try stopped on over 1,000 STA-1652 warnings:
+              insert_buffer numbers buffers and nets from one counter, and 123
+              nets of the skew step were named like other skew buffers, so a
+              SPEF reader took NET:N for a pin of the instance NET. The final
+              stage now gives such nets a suffix before writing the database.
+              On the flow's extraction:
+                top registers  404.9 to 469.5 ps at slow (64.6 ps apart)
+                tile pins      247.8 to 285.2 ps at slow (within 330)
+                slow setup     -18.7 ps (u_adder_tree.node_sum[20] to
+                               u_chain.centre_sum[37]), 6 endpoints
+                fast hold      -8.3 ps (up_sum[32] to u_chain.upstream[32])
+              24,522 cells, 3,439.2 um2. GDS with the tile's GDS merged and
+              the SRAMs empty; doc/images/dbf_top.png. Sign-off:
+              runs/signoff-top-1.rst.
 
-Not run or not checked (top-be-3 and top-be-4)
+Not run or not checked (top-be-3 and top-be-4; top-be-7 has since been routed and signed off)
   detailed routing to the end, fill, extraction, GDS, DRC, LVS, IR drop, the
   routed picture and every sign-off check of the routed top; the top built on the
   final tile's views (top-be-4 used the tile's clock-tree views, whose insertion

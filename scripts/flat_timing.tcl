@@ -51,16 +51,62 @@ check "tile copies" [expr {[llength $tiles] == 8}] "[llength $tiles] instances o
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $tile_out/parasitics/$extraction.spef
 }
-set unannotated unknown
+# Every driver whose net has a load must have parasitics. Drivers with no
+# load (the tree builder's dummy loads, unused SRAM outputs, unread inputs)
+# have nothing to annotate and are counted apart.
 with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
+set reported ""
+set unannotated {}
+set loadless 0
 foreach line [split $annotation \n] {
-    if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
-        set unannotated $count
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {[regexp {^Found (\d+) unannotated drivers} $name -> count]} {
+        set reported $count
+        continue
+    }
+    # The list of partially annotated drivers follows; they are not judged
+    # here, as before.
+    if {[regexp {^Found (\d+) partially unannotated drivers} $name]} {
+        break
+    }
+    # an input port's net carries the port's name
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] > 0} {
+        set nets [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]] > 0} {
+        set nets [get_nets -quiet $name]
+    } else {
+        check "parasitics" 0 "unparsed line in the annotation report: $line"
+        finish
+    }
+    set loads 0
+    foreach net $nets {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] in {input inout}} {
+                incr loads
+            }
+        }
+        foreach port [get_ports -quiet -of_objects $net] {
+            if {[get_property $port direction] in {output inout}} {
+                incr loads
+            }
+        }
+    }
+    if {$loads == 0} {
+        incr loadless
+    } else {
+        lappend unannotated $name
     }
 }
-check "parasitics" [expr {$unannotated eq "0"}] "$unannotated drivers without parasitics"
+if {$reported eq ""} {
+    check "parasitics" 0 "no count in the annotation report"
+    finish
+}
+check "parasitics" [expr {[llength $unannotated] == 0}] \
+    "[llength $unannotated] drivers with loads lack parasitics [lrange $unannotated 0 4]; $loadless of $reported unannotated drivers have no load"
 
 # setup and hold
 set scene [sta::cmd_scene]

@@ -23,7 +23,8 @@ def drops(path):
     except json.JSONDecodeError as error:
         sys.exit(f"FAIL ir sum: {path} cannot be read ({error})")
     check = report.get("checks", {}).get("ir")
-    if not isinstance(check, dict) or check.get("status") not in ("pass", "fail"):
+    # "open" is a finished check whose miss stands in signoff/pending.
+    if not isinstance(check, dict) or check.get("status") not in ("pass", "fail", "open"):
         sys.exit(f"FAIL ir sum: {path} has no finished ir check")
 
     # Rails come from per-rail figures where the report has them, else from

@@ -10,64 +10,65 @@ steers the beam's base delay to the upstream sum. It is hardened on ASAP7 in
 two levels: eight copies of the channel tile `dbf_tile` and the top `dbf_top`
 with ten SRAMs.
 
-![dbf_tile after routing (route-2), M4 and M5](doc/images/dbf_tile.png)
+![dbf_tile after routing (route-3), M4 and M5](doc/images/dbf_tile.png)
+
+![dbf_top after routing (top-be-7), M5 to M9, with the tiles' GDS merged; the SRAMs have no layout](doc/images/dbf_top.png)
 
 ## Targets and results
 
 Figures come from the runs named in `runs/README.rst`. The tile is signed off
 (SIGNOFF PASS on route-3, flow of commit `17c99e2`, `runs/signoff-tile-2.rst`).
-Its figures below are from sign-off of route-2 (flow of commit `5817af9`,
-`runs/signoff-tile-1.rst`), which route-3 repeats within 3 ps. The top's
-come from the flow's own reports on the tile's clock-tree views (top-be-4),
-since the top has not finished detailed routing, and the top is not signed
-off. Commits after `17c99e2` change only the top's sign-off configuration,
-`signoff/pending`, `runs/` and the documents.
+The top is routed to GDS on the routed tile's views (top-be-7, flow of commit
+`431174f` with the net renaming of the final stage, which the commit after it
+holds) and is not signed off: its full sign-off leaves four checks open
+(`runs/signoff-top-1.rst`). The flat timing, IR sum, scan shift and shares
+figures are the project's own checks on those two sign-off runs' outputs.
 
 | target | required | measured | run |
 |---|---|---|---|
-| sample clock at SS 0.63 V 100 C | 833.3 ps | tile +114.0 ps setup, +4.1 ps hold at FF (signoff, extracted); top -1.1 ps setup, -51.2 ps hold at global route | tile route-2, top-be-4 |
+| sample clock at SS 0.63 V 100 C | 833.3 ps | tile +111.8 ps setup, +3.8 ps hold (signoff); top -18.7 ps setup at SS, -4.6 ps hold at FF (signoff, tile as its views); flat -18.7 ps setup, -29.1 ps hold at FF (u_tile4 sample registers) | route-3, top-be-7 |
 | throughput | 1 sum per cycle | 1.000 | bench `test=workload` |
 | partial sums in to out | at most 4 cycles | 3 | bench `test=limits` |
 | delay-word update to correlator input | at most 20 cycles | 19 | bench `test=refresh` |
 | register-file read | 1 cycle | 1 (exact tile latency checked) | bench, all runs |
-| tile size | about 27,000 cells | 20,025 placed (20,438 synthesized) | route-2 |
-| top size | about 16,000 cells | 24,426 placed with its clock tree | top-be-4 |
-| SLVT share | at most 35% | tile 18.6%, top 6.2% | route-2, top-be-4 |
-| tile outline | square, 58% starting utilization | 72.90 um, 57.7% (59.1% routed) | tile-5, route-2 |
+| tile size | about 27,000 cells | 20,022 placed (20,438 synthesized) | route-3 |
+| top size | about 16,000 cells | 24,559 placed (19,432 synthesized) | top-be-7 |
+| SLVT share | at most 35% | tile 18.6%, top 6.2% | route-3, top-be-7 |
+| tile outline | square, 58% starting utilization | 72.90 um, 57.7% (59.1% routed) | tile-5, route-3 |
 | top outline | 2:1 | 374.11 x 187.06 um | top-2 |
-| insertion delay, skew | 595 ps, 100 ps through the hierarchy | tile alone 156.1 to 179.4 ps, skew 23.3 ps (extracted); top registers 494.8 to 586.7 ps and tile pins 333.8 to 337.4 ps at global route; flat figure not measured | route-2, top-be-4 |
-| hold buffers | under 8% of tile area | 1.64% | route-2 |
-| register-file read slack | not negative | +237.1 ps (beam 0), +259.7 ps (beam 1), extracted | route-2 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.19%; top not measured | route-2 |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | flat: 484.4 ps and 98.7 ps at SS, 335.9 ps and 84.2 ps at FF; tile pins 247.8 to 285.2 ps (flow's extraction) against the plan's 330 ps | route-3, top-be-7 |
+| hold buffers | under 8% of tile area | 1.62% | route-3 |
+| register-file read slack | not negative | +229.3 ps (beam 0), +253.6 ps (beam 1), extracted | route-3 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.19%, top 4.06% (VDD) and 3.80% (VSS): 4.24% in all, missed | route-3, top-be-7 |
 | RTL coverage | 90% lines and branches | 100%, 100% | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | top 30 and 17, tile 30 and 16 | signoff mutants |
-| gate-level simulation | every run passes | passes on the tile's final netlist; top on its placed netlist | signoff gatesim |
+| gate-level simulation | every run passes | passes in both levels' sign-off runs | signoff gatesim |
 
 ## What is closed and what is open
 
 Closed: the specification and review table (`doc/`), the bit-exact model
 (`model/`), the full-size RTL (frozen, `runs/rtl-freeze.rst`), the
 self-checking testbench (twelve runs, plus a tile bench), coverage in CI,
-and the tile from RTL to GDS with SIGNOFF PASS (route-3). Its first routed
-build missed only the slew limit on the `test_mode` net, which reached the 44
-clock gates' test-enable pins at up to 411 ps against 320 ps, since a net
-held constant in both modes was never repaired. The clock-tree stage now
-repairs it. The project's own checks pass on the routed tile's netlist of
-route-2 (scan shift through its four chains, SLVT and hold-buffer shares,
-register-file read slack).
+and the tile from RTL to GDS with SIGNOFF PASS (route-3), its own checks
+passing on route-3's netlist (scan shift through four chains, shares, read
+slack). The top is routed with no router marker, filled and streamed with the
+tiles' GDS; in its full sign-off, routing, DRC, LVS, power, clocks, SDC,
+crossings, gate-level simulation and the rest pass. Scan shift through all
+seven chains of the top's final netlist passes, and flat insertion delay and
+skew are within 595 ps and 100 ps (98.7 ps at SS, with 1.3 ps to spare).
 
-Open: the top. Its detailed route came down to seven M4 spacing markers,
-each between an SRAM's lowest read-data pin and the SRAM abutted below it,
-which the router could not clear, and it was stopped. The floorplan script now
-stacks the SRAMs 1.2 um apart, and the clock-tree stage gets a second hold pass
-and the test-mode net repair, but the top has not been rebuilt with them, so it
-has no GDS and its sign-off configuration still reads the placed database.
-Also open: the project's flat timing and IR sum across both levels, the
-four-state reset simulation and scan shift on the top's final netlist, a hold
-ECO that reroutes only what it changes, and `make signoff` from a clean
-checkout, which has not been run. `signoff/pending` lists every open item with
-its figure. Mutant survivors and what was tried against them are in
-`doc/verification.rst`.
+Open, each in `signoff/pending` with its figure:
+- the top's timing: setup -18.7 ps at SS on six endpoints and hold -4.6 ps at
+  FF on five scan paths (signoff); flat timing adds -29.1 ps of hold at FF into
+  the tiles' sample registers, which the top's sign-off, timing the tiles
+  by their views, does not show; the cause is not yet traced. No ECO stage
+  repairs a routed top yet;
+- one pin over the slew limit at the top (438.6 ps against 320 ps);
+- the top's IR drop, 4.06% against its 2.5% share: no M9 strap crosses the
+  east delay-line SRAM stack;
+- the top's row in `runs/signoff.csv`, and `make signoff` from a clean
+  checkout, which has not been run.
+Mutant survivors and what was tried against them are in `doc/verification.rst`.
 
 ## Using it
 
