@@ -245,7 +245,7 @@ the tile's clock-tree views; top-be-5 and later the routed tile's (route-3).
      - top-backend.rst
    * - top-be-7
      - dbf_top
-     - GDS, signed off with misses (extracted, signoff)
+     - GDS, SIGNOFF OPEN: slack, electrical, ir (extracted, signoff)
      - -18.7
      - -50.5
      - -4.6

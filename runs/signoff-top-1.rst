@@ -1,25 +1,39 @@
 Sign-off of the routed top (top-be-7)
 =====================================
 
-The top of top-be-7 (flow of commit ``431174f`` plus the net renaming in
-``flow/finish_top.tcl``; ``runs/top-backend.rst``) built on the views of the
+The top of top-be-7 (flow of commit ``b1ec4e5``; ``runs/top-backend.rst``)
+built on the views of the
 signed-off tile (route-3), routed with no marker, filled and streamed with the
-tile's GDS merged. Two full runs of ``signoff run signoff/dbf_top.toml`` on 12
-cores, 2026-12-21:
+tile's GDS merged. Three full runs of ``signoff run signoff/dbf_top.toml`` on
+12 cores, 2026-12-21 and 22, on the same database and GDS:
 
-signoff-top-1 (22:33 to 22:56, ``make signoff-top``)
+signoff-top-1 (about 22:32 to 22:56, ``make signoff-top``)
     SIGNOFF FAIL. Beside the four real misses below, ten checks failed only on
     their pending rows, written before the top was routed ("nothing fails
     under the pending row dbf_top:drc: remove the row", and alike for routing,
     power, lvs, corners, parasitics, clocks, sdc, constrained and exceptions).
     Those rows were removed and the rest rewritten with this run's figures.
 
-signoff-top-2 (from 23:03, ``signoff run ... --record``)
-    the same database and GDS with the new ``signoff/pending``; its verdict and
-    the row it wrote to ``runs/signoff.csv`` are given at the end.
+signoff-top-2 (23:03 to 23:35, ``signoff run ... --record``)
+    the same database and GDS with the rewritten ``signoff/pending``::
 
-Misses of the routed top (signoff-top-1)
-----------------------------------------
+        SIGNOFF FAIL dbf_top (not signed off): 26 passed; failed: record; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+    The record check wrote 19 figures to ``runs/signoff.csv`` and then failed
+    only on its own pending row ("nothing fails under the pending row
+    dbf_top:record: remove the row"): the run read the pending file as it
+    started, before the row was taken out. Every other figure repeats
+    signoff-top-1 (setup -18.7 ps, hold -4.6 ps, IR 4.055%, drc passes).
+
+signoff-top-3 (23:35 to 00:05, ``--out build/signoff/dbf_top-3``)
+    the same again with the record in place::
+
+        SIGNOFF OPEN dbf_top (not signed off): 27 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+    The record check compared 21 figures with ``runs/signoff.csv`` and passed.
+
+Misses of the routed top (signoff-top-1, the same in 2 and 3)
+------------------------------------------------------------
 
 electrical
     one pin over the slew limit, in both modes and at every corner:
@@ -58,8 +72,11 @@ crossings, grid, bench, coverage, equiv, gatesim and mutants (100%, control
 The project's own checks on the same run's output
 -------------------------------------------------
 
-Run after signoff-top-1 on its ``layout/final.v`` and extraction, with the
-tile's from route-3's sign-off (``build/signoff/dbf_tile``):
+Run on the sign-off output of the top (``layout/final.v`` and the
+extraction) and of the tile (route-3, ``build/signoff/dbf_tile``). Flat timing
+and the IR sum were run on signoff-top-1's output and again, with the scripts
+as committed, on signoff-top-2's, with the same figures; the rest ran once,
+on signoff-top-1's output:
 
 scan shift (``make scan-shift-top``)
     SCAN SHIFT PASS: all seven chains of the top's final netlist with the
@@ -93,9 +110,21 @@ flat timing (``make flat-timing``)
     1.3 ps to spare at SS (from 385.6 ps at
     ``g_channel[1].u_delay.held[11]`` to 484.4 ps at
     ``u_tile0/u_register_file.entries[249]``). The five worst hold misses end at
-    ``u_tile4/sample_reg[*]`` (-29.1 ps at ``sample_reg[6]``; the report gives
-    endpoints only, and their start points were not looked up), which the top's sign-off, timing the tile by its views,
-    passes. Their cause is not traced yet. 16,176 of the 19,652 registers on
+    ``u_tile4/sample_reg[*]``. The worst, read again in a scratch session
+    with the same inputs, starts at the top's delay-line output register
+    ``g_channel[4].u_delay.out[14]``, clocked at 246.7 ps at FF, and ends at
+    ``u_tile4/sample_reg[6]``, clocked at 346.6 ps: 193.7 ps at the west tile
+    branch's output, then the tile's own tree (three BUFx16f delay buffers
+    of 40.7, 13.6 and 13.3 ps first). The data takes 70 ps through the tile's
+    input buffers, and hold misses by 29.1 ps. The top's sign-off, timing the
+    tile by its views (92.5 ps of clock latency inside the tile at fast),
+    passes the same path; the difference is not traced yet. One lead, from a
+    scratch session on the tile alone (its final netlist and FF extraction,
+    clk without a driver, as the views are written): there the tile's first
+    clock buffer ``delaybuf_5_clk`` takes 12.3 ps and ``sample_reg[6]`` is
+    clocked 124.0 ps after the pin, while flat the same buffer takes 40.7 ps
+    behind the top's branch net; the rest of the tile's tree agrees within a
+    picosecond. 16,176 of the 19,652 registers on
     ``clk`` are in the tiles.
 
     The first run of the script failed its parasitics item: 946 drivers
@@ -108,7 +137,10 @@ flat timing (``make flat-timing``)
     before (``make test-checks``).
 
 reset simulation (``make reset-xsim-netlist``)
-    RESET_PLACEHOLDER
+    RESET XSIM PASS on the top's final netlist with the tile's in every copy:
+    no unknown sample of ``dn_valid``, ``cfg_ack`` or ``scan_out`` after each
+    reset, no failed register access (22:58 to 23:35). The same passes on
+    the RTL and on both synthesized netlists (run in this session too).
 
 Not done
 --------

@@ -19,10 +19,10 @@ with ten SRAMs.
 Figures come from the runs named in `runs/README.rst`. The tile is signed off
 (SIGNOFF PASS on route-3, flow of commit `17c99e2`, `runs/signoff-tile-2.rst`).
 The top is routed to GDS on the routed tile's views (top-be-7, flow of commit
-`431174f` with the net renaming of the final stage, which the commit after it
-holds) and is not signed off: its full sign-off leaves four checks open
-(`runs/signoff-top-1.rst`). The flat timing, IR sum, scan shift and shares
-figures are the project's own checks on those two sign-off runs' outputs.
+`b1ec4e5`) and is not signed off: its full sign-off gives SIGNOFF OPEN with three checks open, slack,
+electrical and IR drop (`runs/signoff-top-1.rst`). The flat timing, IR sum, scan shift, reset
+simulation and shares figures are the project's own checks on the two levels'
+sign-off outputs.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -54,10 +54,12 @@ passing on route-3's netlist (scan shift through four chains, shares, read
 slack). The top is routed with no router marker, filled and streamed with the
 tiles' GDS; in its full sign-off, routing, DRC, LVS, power, clocks, SDC,
 crossings, gate-level simulation and the rest pass. Scan shift through all
-seven chains of the top's final netlist passes, and flat insertion delay and
-skew are within 595 ps and 100 ps (98.7 ps at SS, with 1.3 ps to spare).
+seven chains of the top's final netlist passes, so does the four-state reset
+simulation on the RTL and on both levels' synthesized and final netlists, and
+flat insertion delay and skew are within 595 ps and 100 ps (98.7 ps at SS,
+with 1.3 ps to spare).
 
-Open, each in `signoff/pending` with its figure:
+Open (every sign-off and own-check miss stands in `signoff/pending` with its figure):
 - the top's timing: setup -18.7 ps at SS on six endpoints and hold -4.6 ps at
   FF on five scan paths (signoff); flat timing adds -29.1 ps of hold at FF into
   the tiles' sample registers, which the top's sign-off, timing the tiles
@@ -66,8 +68,8 @@ Open, each in `signoff/pending` with its figure:
 - one pin over the slew limit at the top (438.6 ps against 320 ps);
 - the top's IR drop, 4.06% against its 2.5% share: no M9 strap crosses the
   east delay-line SRAM stack;
-- the top's row in `runs/signoff.csv`, and `make signoff` from a clean
-  checkout, which has not been run.
+- the IR sum of both levels, 4.24% on VDD against 3%;
+- `make signoff` from a clean checkout, which has not been run.
 Mutant survivors and what was tried against them are in `doc/verification.rst`.
 
 ## Using it
