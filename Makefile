@@ -222,10 +222,13 @@ include flow/checks.mk
 
 # sign-off
 # Every level from its RTL to GDS, signoff on each, then the project's own
-# checks on what signoff wrote. Use make -k, so that a level that fails does
-# not stop the other one or the checks.
+# checks on what signoff wrote. A level that fails stops neither the other
+# level nor the checks; the target fails if anything did. Two jobs let the
+# top's synthesis run beside the tile's back end, and the tile's sign-off
+# beside the top's back end.
 SIGNOFF_CORES ?= 8
-.PHONY: signoff signoff-tile signoff-top
+SIGNOFF_JOBS ?= 2
+.PHONY: signoff signoff-levels signoff-tile signoff-top
 
 signoff-tile: build/dbf_tile/final.gds
 	signoff run signoff/dbf_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/dbf_tile
@@ -233,5 +236,10 @@ signoff-tile: build/dbf_tile/final.gds
 signoff-top: build/dbf_top/final.gds build/dbf_tile/final.gds views-tile
 	signoff run signoff/dbf_top.toml -j $(SIGNOFF_CORES) --out build/signoff/dbf_top
 
-signoff: signoff-tile signoff-top
-	$(MAKE) checks
+signoff-levels: signoff-tile signoff-top
+
+signoff:
+	@rc=0; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-levels || rc=1; \
+	$(MAKE) -k checks || rc=1; \
+	echo "make signoff: exit $$rc"; exit $$rc
