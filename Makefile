@@ -132,11 +132,15 @@ $(eval $(call stage,dbf_top,placed,repair.odb,detail_place.tcl))
 # The top is built with the views of the final tile. CI has only the placed
 # tile and makes its views from that (TILE_VIEW_SOURCE=placed).
 TILE_VIEW_SOURCE ?= final
-TILE_VIEW_RUN = VIEW_SOURCE=$(TILE_VIEW_SOURCE) TYPICAL_LIB_FILES="$(TC_NLDM_LIB_FILES)"
+# clk slew for the views (ps), from the top's tile pins in top-be-7
+TILE_VIEW_CLOCK_SLEW ?= 70
+TILE_VIEW_RUN = VIEW_SOURCE=$(TILE_VIEW_SOURCE) TILE_VIEW_CLOCK_SLEW=$(TILE_VIEW_CLOCK_SLEW) \
+	TYPICAL_LIB_FILES="$(TC_NLDM_LIB_FILES)"
 
 $(TILE_VIEWS)/views.stamp: FORCE build/dbf_tile/$(TILE_VIEW_SOURCE).odb
 	@$(STAMP) $@ --files build/dbf_tile/$(TILE_VIEW_SOURCE).odb flow/common.tcl flow/views_tile.tcl \
-		constraints/dbf_tile.sdc --settings TILE_VIEW_SOURCE=$(TILE_VIEW_SOURCE)
+		constraints/dbf_tile.sdc --settings TILE_VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+		TILE_VIEW_CLOCK_SLEW=$(TILE_VIEW_CLOCK_SLEW)
 
 $(TILE_VIEWS)/dbf_tile_slow.lib $(TILE_VIEWS)/dbf_tile.lef &: $(TILE_VIEWS)/views.stamp
 	@echo "dbf_tile: slow view and LEF from $(TILE_VIEW_SOURCE).odb"

@@ -76,7 +76,7 @@ build/dbf_top/final.gds: build/dbf_top/final.odb flow/stream_gds.py build/dbf_ti
 # grid, so the printed lines are pasted into [power] whenever grid_top.tcl
 # moves a strap.
 power-sources-top: build/dbf_top/grid.odb
-	@$(OPENROAD) -python -no_init -no_splash -exit flow/power_sources_top.py build/dbf_top/grid.odb --pitch 40 \
+	@$(OPENROAD) -python -no_init -no_splash -exit flow/power_sources_top.py build/dbf_top/grid.odb --pitch 40 --pad-spacing 20 \
 		$(QUIET_LEAKS)
 
 # layout picture

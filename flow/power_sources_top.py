@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("odb")
 parser.add_argument("--layer", default="M9")
 parser.add_argument("--pitch", type=float, default=40.0)
+parser.add_argument("--pad-spacing", type=float, default=20.0)
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -34,8 +35,7 @@ for inst in block.getInsts():
 lines = []
 for name in ("VDD", "VSS"):
     net = block.findNet(name)
-    points = []
-    over_stacks = 0
+    straps = []
     for swire in net.getSWires():
         for wire in swire.getWires():
             if wire.isVia() or wire.getTechLayer().getName() != args.layer:
@@ -47,30 +47,40 @@ for name in ("VDD", "VSS"):
             else:
                 centre = microns((wire.yMin() + wire.yMax()) / 2)
                 low, high = microns(wire.xMin()), microns(wire.xMax())
+            straps.append((vertical, centre, low, high))
+    if not straps:
+        raise SystemExit(f"power_sources_top: no {args.layer} straps on {name}")
 
-            # Points every pitch along the strap, the end ones half a pitch in.
+    # Pads sit over every strap of the rail at the pad spacing, so a denser
+    # grid does not bring more pads.
+    first = min(centre for _, centre, _, _ in straps)
+    points = []
+    over_stacks = 0
+    for vertical, centre, low, high in straps:
+        steps = (centre - first) / args.pad_spacing
+        along = []
+        if abs(steps - round(steps)) < 1e-3:
+            # points every pitch along the strap, the end ones half a pitch in
             count = max(1, math.ceil((high - low) / args.pitch))
             step = (high - low) / count
             along = [low + step * (index + 0.5) for index in range(count)]
 
-            # One more at the middle of each stack that the strap crosses
-            for x_low, y_low, x_high, y_high in stacks.values():
-                if vertical:
-                    crosses = x_low <= centre * units <= x_high
-                    middle = microns((y_low + y_high) / 2)
-                else:
-                    crosses = y_low <= centre * units <= y_high
-                    middle = microns((x_low + x_high) / 2)
-                if crosses:
-                    over_stacks += 1
-                    if min(abs(middle - value) for value in along) > 1.0:
-                        along.append(middle)
+        # one more at the middle of each stack that the strap crosses
+        for x_low, y_low, x_high, y_high in stacks.values():
+            if vertical:
+                crosses = x_low <= centre * units <= x_high
+                middle = microns((y_low + y_high) / 2)
+            else:
+                crosses = y_low <= centre * units <= y_high
+                middle = microns((x_low + x_high) / 2)
+            if crosses:
+                over_stacks += 1
+                if not along or min(abs(middle - value) for value in along) > 1.0:
+                    along.append(middle)
 
-            for value in sorted(along):
-                x, y = (centre, value) if vertical else (value, centre)
-                points.append(f'["{args.layer}", {x:.3f}, {y:.3f}]')
-    if not points:
-        raise SystemExit(f"power_sources_top: no {args.layer} straps on {name}")
+        for value in sorted(along):
+            x, y = (centre, value) if vertical else (value, centre)
+            points.append(f'["{args.layer}", {x:.3f}, {y:.3f}]')
     lines.append(f"# {name}: {len(points)} points, {over_stacks} strap crossings over the SRAM stacks")
     lines.append(f"sources.{name} = [{', '.join(points)}]")
 
