@@ -69,20 +69,28 @@ proc clock_arrival {pin corner side} {
     return $found
 }
 
-# the tile's own insertion from its Liberty view, in ps
+# the tile's own insertion from its Liberty view, in ps: the middle of its
+# registers, half-way between the earliest and the latest
 proc tile_insertion {corner} {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
         if {[string match *dbf_tile_$corner.lib $lib]} {
             set channel [open $lib]
             set text [read $channel]
             close $channel
-            if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} \
-                    $text -> value]} {
-                return $value
+            set paths {}
+            foreach side {min max} {
+                set pattern "timing_type : ${side}_clock_tree_path;"
+                append pattern {\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)}
+                if {[regexp $pattern $text -> value]} {
+                    lappend paths $value
+                }
+            }
+            if {[llength $paths] == 2} {
+                return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
             }
         }
     }
-    utl::error FLW 141 "no max_clock_tree_path for dbf_tile at the $corner corner"
+    utl::error FLW 141 "no min_ and max_clock_tree_path for dbf_tile at the $corner corner"
 }
 
 proc macro_names {pattern} {
