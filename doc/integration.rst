@@ -66,7 +66,11 @@ Hand-off views
 The tile is routed. ``make gds-tile views-tile`` writes its GDS
 (``build/dbf_tile/final.gds``), netlist (``final.v``), DEF and database, and its
 abstract and Liberty for each corner from the final database, each corner in
-a session of its own (``build/dbf_tile/views/``). Sign-off writes its SPEF for
+a session of its own (``build/dbf_tile/views/``). The Liberty views are timed
+on the tile's extracted wires with a 70 ps slew at ``clk``, about the slew
+that the top's branch buffers deliver at the tile pins (48 to 71 ps in
+top-be-7). Their arcs are scalars, so a much faster or slower clock edge at
+the pin shifts the tile's insertion and its input hold times. Sign-off writes its SPEF for
 each corner under ``build/signoff/dbf_tile/parasitics/``. The SDC is
 ``constraints/dbf_tile.sdc`` (functional) and ``constraints/dbf_tile_shift.sdc``
 (scan shift). The top's final views follow the same pattern once it is

@@ -357,9 +357,10 @@ the tiles on M6 and M7 only; M8 and M9 carry power.
 Power grid and IR drop
 ----------------------
 
-The tile grid has M1 rails and M2, M3 and M5 straps. The top has M8 and M9
-straps over the whole die, stacked down through M7 and M6 to the tiles' M5 pins
-and to M5 straps over the SRAMs. The 3% static drop per rail is shared as 0.5%
+The tile grid has M1 rails and M2, M3 and M5 straps. The top has pairs of
+M8 and M9 straps every 10 um over the whole die, stacked down through M7 and
+M6 to the tiles' M5 pins and to M5 straps over the SRAMs. At 20 um the M8 and
+M9 straps alone took the drop at the SRAM stacks past 4%. The 3% static drop per rail is shared as 0.5%
 in a tile and 2.5% in the top, because a tile fed over its whole M5 pins drops
 little while the top carries all the current from its feeds. Macro power
 counts 4 mW per 256x32 and 6 mW per 256x64 SRAM. The top is fed at points

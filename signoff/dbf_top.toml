@@ -65,10 +65,10 @@ reason = "no register holds these bits of a write: WEIGHT uses [25:16] and [9:0]
 [power]
 # Feed points under the supply pads, written by flow/power_sources_top.py
 # (make power-sources-top) from the grid's M9 straps.
-# VDD: 97 points, 2 strap crossings over the SRAM stacks
-sources.VDD = [["M9", 368.080, 19.541], ["M9", 368.080, 56.480], ["M9", 368.080, 93.420], ["M9", 368.080, 130.360], ["M9", 368.080, 167.299], ["M9", 348.080, 19.541], ["M9", 348.080, 56.480], ["M9", 348.080, 93.420], ["M9", 348.080, 130.360], ["M9", 348.080, 167.299], ["M9", 328.080, 19.541], ["M9", 328.080, 56.480], ["M9", 328.080, 93.420], ["M9", 328.080, 130.360], ["M9", 328.080, 167.299], ["M9", 308.080, 19.541], ["M9", 308.080, 56.480], ["M9", 308.080, 93.420], ["M9", 308.080, 130.360], ["M9", 308.080, 167.299], ["M9", 288.080, 19.541], ["M9", 288.080, 56.480], ["M9", 288.080, 93.420], ["M9", 288.080, 130.360], ["M9", 288.080, 167.299], ["M9", 268.080, 19.541], ["M9", 268.080, 56.480], ["M9", 268.080, 93.420], ["M9", 268.080, 130.360], ["M9", 268.080, 167.299], ["M9", 248.080, 19.541], ["M9", 248.080, 56.480], ["M9", 248.080, 93.420], ["M9", 248.080, 130.360], ["M9", 248.080, 167.299], ["M9", 228.080, 19.541], ["M9", 228.080, 56.480], ["M9", 228.080, 93.420], ["M9", 228.080, 130.360], ["M9", 228.080, 167.299], ["M9", 208.080, 19.541], ["M9", 208.080, 56.480], ["M9", 208.080, 93.420], ["M9", 208.080, 130.360], ["M9", 208.080, 167.299], ["M9", 188.080, 19.541], ["M9", 188.080, 56.480], ["M9", 188.080, 93.420], ["M9", 188.080, 94.440], ["M9", 188.080, 130.360], ["M9", 188.080, 167.299], ["M9", 168.080, 19.541], ["M9", 168.080, 56.480], ["M9", 168.080, 93.420], ["M9", 168.080, 94.440], ["M9", 168.080, 130.360], ["M9", 168.080, 167.299], ["M9", 148.080, 19.541], ["M9", 148.080, 56.480], ["M9", 148.080, 93.420], ["M9", 148.080, 130.360], ["M9", 148.080, 167.299], ["M9", 128.080, 19.541], ["M9", 128.080, 56.480], ["M9", 128.080, 93.420], ["M9", 128.080, 130.360], ["M9", 128.080, 167.299], ["M9", 108.080, 19.541], ["M9", 108.080, 56.480], ["M9", 108.080, 93.420], ["M9", 108.080, 130.360], ["M9", 108.080, 167.299], ["M9", 88.080, 19.541], ["M9", 88.080, 56.480], ["M9", 88.080, 93.420], ["M9", 88.080, 130.360], ["M9", 88.080, 167.299], ["M9", 68.080, 19.541], ["M9", 68.080, 56.480], ["M9", 68.080, 93.420], ["M9", 68.080, 130.360], ["M9", 68.080, 167.299], ["M9", 48.080, 19.541], ["M9", 48.080, 56.480], ["M9", 48.080, 93.420], ["M9", 48.080, 130.360], ["M9", 48.080, 167.299], ["M9", 28.080, 19.541], ["M9", 28.080, 56.480], ["M9", 28.080, 93.420], ["M9", 28.080, 130.360], ["M9", 28.080, 167.299], ["M9", 8.080, 19.541], ["M9", 8.080, 56.480], ["M9", 8.080, 93.420], ["M9", 8.080, 130.360], ["M9", 8.080, 167.299]]
-# VSS: 97 points, 2 strap crossings over the SRAM stacks
-sources.VSS = [["M9", 366.080, 19.541], ["M9", 366.080, 56.480], ["M9", 366.080, 93.420], ["M9", 366.080, 130.360], ["M9", 366.080, 167.299], ["M9", 346.080, 19.541], ["M9", 346.080, 56.480], ["M9", 346.080, 93.420], ["M9", 346.080, 130.360], ["M9", 346.080, 167.299], ["M9", 326.080, 19.541], ["M9", 326.080, 56.480], ["M9", 326.080, 93.420], ["M9", 326.080, 130.360], ["M9", 326.080, 167.299], ["M9", 306.080, 19.541], ["M9", 306.080, 56.480], ["M9", 306.080, 93.420], ["M9", 306.080, 130.360], ["M9", 306.080, 167.299], ["M9", 286.080, 19.541], ["M9", 286.080, 56.480], ["M9", 286.080, 93.420], ["M9", 286.080, 130.360], ["M9", 286.080, 167.299], ["M9", 266.080, 19.541], ["M9", 266.080, 56.480], ["M9", 266.080, 93.420], ["M9", 266.080, 130.360], ["M9", 266.080, 167.299], ["M9", 246.080, 19.541], ["M9", 246.080, 56.480], ["M9", 246.080, 93.420], ["M9", 246.080, 130.360], ["M9", 246.080, 167.299], ["M9", 226.080, 19.541], ["M9", 226.080, 56.480], ["M9", 226.080, 93.420], ["M9", 226.080, 130.360], ["M9", 226.080, 167.299], ["M9", 206.080, 19.541], ["M9", 206.080, 56.480], ["M9", 206.080, 93.420], ["M9", 206.080, 130.360], ["M9", 206.080, 167.299], ["M9", 186.080, 19.541], ["M9", 186.080, 56.480], ["M9", 186.080, 93.420], ["M9", 186.080, 94.440], ["M9", 186.080, 130.360], ["M9", 186.080, 167.299], ["M9", 166.080, 19.541], ["M9", 166.080, 56.480], ["M9", 166.080, 93.420], ["M9", 166.080, 94.440], ["M9", 166.080, 130.360], ["M9", 166.080, 167.299], ["M9", 146.080, 19.541], ["M9", 146.080, 56.480], ["M9", 146.080, 93.420], ["M9", 146.080, 130.360], ["M9", 146.080, 167.299], ["M9", 126.080, 19.541], ["M9", 126.080, 56.480], ["M9", 126.080, 93.420], ["M9", 126.080, 130.360], ["M9", 126.080, 167.299], ["M9", 106.080, 19.541], ["M9", 106.080, 56.480], ["M9", 106.080, 93.420], ["M9", 106.080, 130.360], ["M9", 106.080, 167.299], ["M9", 86.080, 19.541], ["M9", 86.080, 56.480], ["M9", 86.080, 93.420], ["M9", 86.080, 130.360], ["M9", 86.080, 167.299], ["M9", 66.080, 19.541], ["M9", 66.080, 56.480], ["M9", 66.080, 93.420], ["M9", 66.080, 130.360], ["M9", 66.080, 167.299], ["M9", 46.080, 19.541], ["M9", 46.080, 56.480], ["M9", 46.080, 93.420], ["M9", 46.080, 130.360], ["M9", 46.080, 167.299], ["M9", 26.080, 19.541], ["M9", 26.080, 56.480], ["M9", 26.080, 93.420], ["M9", 26.080, 130.360], ["M9", 26.080, 167.299], ["M9", 6.080, 19.541], ["M9", 6.080, 56.480], ["M9", 6.080, 93.420], ["M9", 6.080, 130.360], ["M9", 6.080, 167.299]]
+# VDD: 99 points, 4 strap crossings over the SRAM stacks
+sources.VDD = [["M9", 368.080, 19.541], ["M9", 368.080, 56.480], ["M9", 368.080, 93.420], ["M9", 368.080, 130.360], ["M9", 368.080, 167.299], ["M9", 348.080, 19.541], ["M9", 348.080, 56.480], ["M9", 348.080, 93.420], ["M9", 348.080, 130.360], ["M9", 348.080, 167.299], ["M9", 328.080, 19.541], ["M9", 328.080, 56.480], ["M9", 328.080, 93.420], ["M9", 328.080, 130.360], ["M9", 328.080, 167.299], ["M9", 308.080, 19.541], ["M9", 308.080, 56.480], ["M9", 308.080, 93.420], ["M9", 308.080, 130.360], ["M9", 308.080, 167.299], ["M9", 288.080, 19.541], ["M9", 288.080, 56.480], ["M9", 288.080, 93.420], ["M9", 288.080, 130.360], ["M9", 288.080, 167.299], ["M9", 268.080, 19.541], ["M9", 268.080, 56.480], ["M9", 268.080, 93.420], ["M9", 268.080, 130.360], ["M9", 268.080, 167.299], ["M9", 248.080, 19.541], ["M9", 248.080, 56.480], ["M9", 248.080, 93.420], ["M9", 248.080, 130.360], ["M9", 248.080, 167.299], ["M9", 228.080, 19.541], ["M9", 228.080, 56.480], ["M9", 228.080, 93.420], ["M9", 228.080, 130.360], ["M9", 228.080, 167.299], ["M9", 208.080, 19.541], ["M9", 208.080, 56.480], ["M9", 208.080, 93.420], ["M9", 208.080, 130.360], ["M9", 208.080, 167.299], ["M9", 198.080, 94.440], ["M9", 188.080, 19.541], ["M9", 188.080, 56.480], ["M9", 188.080, 93.420], ["M9", 188.080, 94.440], ["M9", 188.080, 130.360], ["M9", 188.080, 167.299], ["M9", 178.080, 94.440], ["M9", 168.080, 19.541], ["M9", 168.080, 56.480], ["M9", 168.080, 93.420], ["M9", 168.080, 94.440], ["M9", 168.080, 130.360], ["M9", 168.080, 167.299], ["M9", 148.080, 19.541], ["M9", 148.080, 56.480], ["M9", 148.080, 93.420], ["M9", 148.080, 130.360], ["M9", 148.080, 167.299], ["M9", 128.080, 19.541], ["M9", 128.080, 56.480], ["M9", 128.080, 93.420], ["M9", 128.080, 130.360], ["M9", 128.080, 167.299], ["M9", 108.080, 19.541], ["M9", 108.080, 56.480], ["M9", 108.080, 93.420], ["M9", 108.080, 130.360], ["M9", 108.080, 167.299], ["M9", 88.080, 19.541], ["M9", 88.080, 56.480], ["M9", 88.080, 93.420], ["M9", 88.080, 130.360], ["M9", 88.080, 167.299], ["M9", 68.080, 19.541], ["M9", 68.080, 56.480], ["M9", 68.080, 93.420], ["M9", 68.080, 130.360], ["M9", 68.080, 167.299], ["M9", 48.080, 19.541], ["M9", 48.080, 56.480], ["M9", 48.080, 93.420], ["M9", 48.080, 130.360], ["M9", 48.080, 167.299], ["M9", 28.080, 19.541], ["M9", 28.080, 56.480], ["M9", 28.080, 93.420], ["M9", 28.080, 130.360], ["M9", 28.080, 167.299], ["M9", 8.080, 19.541], ["M9", 8.080, 56.480], ["M9", 8.080, 93.420], ["M9", 8.080, 130.360], ["M9", 8.080, 167.299]]
+# VSS: 99 points, 4 strap crossings over the SRAM stacks
+sources.VSS = [["M9", 366.080, 19.541], ["M9", 366.080, 56.480], ["M9", 366.080, 93.420], ["M9", 366.080, 130.360], ["M9", 366.080, 167.299], ["M9", 346.080, 19.541], ["M9", 346.080, 56.480], ["M9", 346.080, 93.420], ["M9", 346.080, 130.360], ["M9", 346.080, 167.299], ["M9", 326.080, 19.541], ["M9", 326.080, 56.480], ["M9", 326.080, 93.420], ["M9", 326.080, 130.360], ["M9", 326.080, 167.299], ["M9", 306.080, 19.541], ["M9", 306.080, 56.480], ["M9", 306.080, 93.420], ["M9", 306.080, 130.360], ["M9", 306.080, 167.299], ["M9", 286.080, 19.541], ["M9", 286.080, 56.480], ["M9", 286.080, 93.420], ["M9", 286.080, 130.360], ["M9", 286.080, 167.299], ["M9", 266.080, 19.541], ["M9", 266.080, 56.480], ["M9", 266.080, 93.420], ["M9", 266.080, 130.360], ["M9", 266.080, 167.299], ["M9", 246.080, 19.541], ["M9", 246.080, 56.480], ["M9", 246.080, 93.420], ["M9", 246.080, 130.360], ["M9", 246.080, 167.299], ["M9", 226.080, 19.541], ["M9", 226.080, 56.480], ["M9", 226.080, 93.420], ["M9", 226.080, 130.360], ["M9", 226.080, 167.299], ["M9", 206.080, 19.541], ["M9", 206.080, 56.480], ["M9", 206.080, 93.420], ["M9", 206.080, 130.360], ["M9", 206.080, 167.299], ["M9", 196.080, 94.440], ["M9", 186.080, 19.541], ["M9", 186.080, 56.480], ["M9", 186.080, 93.420], ["M9", 186.080, 94.440], ["M9", 186.080, 130.360], ["M9", 186.080, 167.299], ["M9", 176.080, 94.440], ["M9", 166.080, 19.541], ["M9", 166.080, 56.480], ["M9", 166.080, 93.420], ["M9", 166.080, 94.440], ["M9", 166.080, 130.360], ["M9", 166.080, 167.299], ["M9", 146.080, 19.541], ["M9", 146.080, 56.480], ["M9", 146.080, 93.420], ["M9", 146.080, 130.360], ["M9", 146.080, 167.299], ["M9", 126.080, 19.541], ["M9", 126.080, 56.480], ["M9", 126.080, 93.420], ["M9", 126.080, 130.360], ["M9", 126.080, 167.299], ["M9", 106.080, 19.541], ["M9", 106.080, 56.480], ["M9", 106.080, 93.420], ["M9", 106.080, 130.360], ["M9", 106.080, 167.299], ["M9", 86.080, 19.541], ["M9", 86.080, 56.480], ["M9", 86.080, 93.420], ["M9", 86.080, 130.360], ["M9", 86.080, 167.299], ["M9", 66.080, 19.541], ["M9", 66.080, 56.480], ["M9", 66.080, 93.420], ["M9", 66.080, 130.360], ["M9", 66.080, 167.299], ["M9", 46.080, 19.541], ["M9", 46.080, 56.480], ["M9", 46.080, 93.420], ["M9", 46.080, 130.360], ["M9", 46.080, 167.299], ["M9", 26.080, 19.541], ["M9", 26.080, 56.480], ["M9", 26.080, 93.420], ["M9", 26.080, 130.360], ["M9", 26.080, 167.299], ["M9", 6.080, 19.541], ["M9", 6.080, 56.480], ["M9", 6.080, 93.420], ["M9", 6.080, 130.360], ["M9", 6.080, 167.299]]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
