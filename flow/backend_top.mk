@@ -83,7 +83,7 @@ power-sources-top: build/dbf_top/grid.odb
 doc/images/dbf_top.png: build/dbf_top/final.gds flow/picture.py
 	@mkdir -p doc/images
 	klayout -zz -rd gds=build/dbf_top/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ \
-		-rd width=800 -rd layers="50 55 60 65 70 75 80 85 90" -r flow/picture.py
+		-rd width=800 -rd layers="50 55 60 65 70" -r flow/picture.py
 
 .PHONY: cts-top grt-top route-top final-top gds-top power-sources-top picture-top
 cts-top: build/dbf_top/cts.odb

@@ -28,11 +28,11 @@ dbf_top,core_area_um2,68692.1
 dbf_top,die_area_um2,69979.9
 dbf_top,excepted_endpoints,6211
 dbf_top,exceptions,17
-dbf_top,hold_slack_ns,-0.004643
+dbf_top,hold_slack_ns,-0.014112
 dbf_top,max_delays_ns,12.5
 dbf_top,period_ns,0.833333
 dbf_top,power_mw,188.229
-dbf_top,setup_slack_ns,-0.018653
+dbf_top,setup_slack_ns,-0.047423
 dbf_top,synth_cells,19432
 dbf_top,timed_endpoints,18310
 dbf_top,wire_length_um,315585

@@ -203,6 +203,58 @@ top-be-7  tile pins on the branch buffers directly (current grt.odb)
               the SRAMs empty; doc/images/dbf_top.png. Sign-off:
               runs/signoff-top-1.rst.
 
+top-be-8  views with the tile's wires, M8/M9 pairs at 10 um, balance to the tiles' middle
+  decided by  flat timing of top-be-7 read -29.1 ps of hold at FF into
+              u_tile4/sample_reg[6], where the top's sign-off on the views passed
+              the same pin by +15.1 ps. The tile's views had been written with no
+              wire at all: extract_parasitics does not annotate the timer until
+              its SPEF is read back, and write_timing_model then saw bare pins.
+              Writing the fast view again in OpenSTA from the same netlist:
+                no parasitics          hold at sample_q[6] 57.3 / 66.1 ps (the view)
+                extracted SPEF         81.8 / 91.3 ps
+                SPEF, 70 ps at clk     89.3 / 98.9 ps
+              The slow view's clock tree paths went from 123.7 to 157.1 ps to
+              169.6 to 207.1 ps. The views are now written from the read-back
+              SPEF with set_input_transition 70 on clk (TILE_VIEW_CLOCK_SLEW),
+              about the 48 to 71 ps that top-be-7 gave at the tile pins.
+  first cts   (stopped in detailed routing) balanced the top's registers to the
+              tiles' latest register, 207.1 ps inside: top registers 538.3 to
+              598.4 ps at slow on global-route parasitics, past the 595 ps limit,
+              with tile registers from about 482 ps. The balance now aims at the
+              middle of the tile's registers (188.3 ps at slow).
+  cts         no balance buffer needed (tiles 9.2 ps after the middle of the
+              top's window); the skew step added 297 delay buffers. Slow: top
+              registers 435.4 to 508.3 ps.
+  grt         no overflow. After repair slow setup -49.0 ps (TNS -880.5 ps),
+              fast hold +2.0 ps, 24,280 cells.
+                top registers  452.1 to 522.0 ps at slow
+                tile pins      304.0 to 346.9 ps at slow (fast 214.9 to 256.2)
+              The worst paths are u_adder_tree.node_sum to u_chain.centre_sum
+              again: 823 ps of data, of which 160 ps is one buffered wire
+              (place2183 BUFx10 into 46 fF) to the saturation select.
+
+  route       8 threads on a shared machine (load 14 to 20), 107.6 minutes, 01:33
+              to 03:20. Markers by pass: 7,647, 921, 642, 55, 0.
+  final       flow's extraction, one SPEF read for each corner:
+                top registers  417.5 to 490.0 ps at slow
+                tile pins      268.0 to 304.8 ps at slow (within 330)
+                slow setup     -47.4 ps, TNS -865.4 ps (u_chain.centre_sum)
+                fast hold      -14.1 ps, TNS -695.1 ps
+              24,582 cells, 3,449.9 um2, SLVT 6.4%. GDS with the tile's GDS
+              merged. The same commit rebuilt from a clean checkout gave the
+              same tile, bit for bit, and the same top (runs/make-signoff-1.rst).
+  ECO trial   a scripted ECO on the routed database (extraction, repair_design,
+              setup and hold repair with 10 ps margins, legalization of the new
+              cells only, incremental global and detailed routing) repaired
+              top-be-7's copy on estimates to setup +10.3 ps, fast hold +8.0 ps
+              and 300.9 ps of worst slew, with 468 cells added. Its detailed
+              route was stopped after 109 minutes at 4 threads: every pass
+              covered the whole die, as a full route does. On top-be-8 it
+              stopped at its first setup move with
+                [ERROR GRT-0703] No segment was found in the routing that
+                connects to the pin position.
+              from the incremental global router. The stage is not in the flow.
+
 Not run or not checked (top-be-3 and top-be-4; top-be-7 has since been routed and signed off)
   detailed routing to the end, fill, extraction, GDS, DRC, LVS, IR drop, the
   routed picture and every sign-off check of the routed top; the top built on the
