@@ -28,7 +28,8 @@ CHECK_LOG = 2>&1 | tee $(CHECKS)/$@.txt
 	scan-shift scan-shift-tile scan-shift-top design-shares design-shares-tile design-shares-top \
 	flat-timing flat-timing-slow flat-timing-fast ir-sum
 
-checks: reset-xsim scan-shift design-shares flat-timing ir-sum
+# quick checks first; the simulations take most of an hour
+checks: ir-sum flat-timing design-shares scan-shift reset-xsim
 
 # cell models for Icarus
 # The kit ships Verilog for its RVT cells only, so they are renamed for the
