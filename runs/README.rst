@@ -8,7 +8,8 @@ indicative. Before global routing, overflow is the placer's routability
 estimate. The signed-off row of the tile gives signoff's own figures
 (setup_slack_ns and hold_slack_ns over every mode and corner). top-be-3 used
 the placed tile's abstract, whose clock has no insertion delay, and top-be-4
-the tile's clock-tree views; top-be-5 and later the routed tile's (route-3).
+the tile's clock-tree views; top-be-5 and later the routed tile's (route-3),
+which top-be-8 first used as written with the tile's wires.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +254,23 @@ the tile's clock-tree views; top-be-5 and later the routed tile's (route-3).
      - 0 router markers, drc passes
      - 3,440.8
      - top-backend.rst, signoff-top-1.rst
+   * - top-be-8
+     - dbf_top
+     - global route
+     - -49.0
+     - -880.5
+     - +2.0
+     - 0
+     - not run
+     - 3,420.9
+     - top-backend.rst
+   * - top-be-8
+     - dbf_top
+     - GDS, signoff: slack and electrical open (extracted, signoff)
+     - -47.4
+     - -865.4
+     - -14.1
+     - 0
+     - 0 router markers, drc passes
+     - 3,451.6
+     - top-backend.rst, signoff-top-2.rst, make-signoff-1.rst

@@ -135,3 +135,12 @@ route-3  route-2 with the test_mode and scan_en nets repaired in the clock-tree 
 
 Not run or not checked yet: a hold ECO that routes only what it changes, and IR
 drop on the tile's own supply pins outside sign-off.
+
+The lines marked "extracted (flow)" above are not extracted. The routed and
+final stages call extract_parasitics and report at once, but OpenROAD's timer
+sees no wire until the SPEF is written and read back (found in top-be-8: the
+same session gave a hold slack of +19.9 ps at ``sample_reg[6]`` before the
+read and +6.7 ps after it). Those figures are therefore wire-free. The tile's
+views are now written from the read-back SPEF; the two stage reports are not
+mended yet, since that reruns the tile's route. The tile's sign-off extracts
+on its own and is not affected.
