@@ -40,7 +40,7 @@ own checks on the two levels' sign-off outputs.
 | insertion delay, skew | 595 ps, 100 ps through the hierarchy | flat: 500.8 ps and 103.2 ps at SS (skew missed), 351.4 ps and 85.2 ps at FF; tile pins 268.0 to 304.8 ps (flow's extraction) against the plan's 330 ps | route-3, top-be-8 |
 | hold buffers | under 8% of tile area | 1.62% | route-3 |
 | register-file read slack | not negative | +229.3 ps (beam 0), +253.6 ps (beam 1), extracted | route-3 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.19%, top 1.82% | route-3, top-be-8 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.19%, top 1.82%: 2.01% in all | route-3, top-be-8 |
 | RTL coverage | 90% lines and branches | 100%, 100% | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | top 30 and 17, tile 30 and 16 | signoff mutants |
 | gate-level simulation | every run passes | passes in both levels' sign-off runs | signoff gatesim |
@@ -55,9 +55,10 @@ passing on route-3's netlist (scan shift through four chains, shares, read
 slack). The top is routed with no router marker, filled and streamed with the
 tiles' GDS; in its sign-off, routing, DRC, LVS, IR drop, power, clocks, SDC,
 crossings, gate-level simulation and the rest pass. Scan shift through all
-seven chains of the top's final netlist passes, and so do the SLVT share and
-flat insertion delay. `make signoff` has been run once from a clean checkout
-(`runs/make-signoff-1.rst`).
+seven chains of the top's final netlist passes, and so do the four-state
+reset simulation, the SLVT share, the IR sum (2.01%) and flat insertion
+delay. `make signoff` has been run once from a clean checkout
+(`runs/make-signoff-1.rst`): the tile passed again, the top gave SIGNOFF OPEN.
 
 Open (every sign-off and own-check miss stands in `signoff/pending` with its figure):
 - the top's timing: setup -47.4 ps at SS on 26 endpoints into
@@ -87,7 +88,7 @@ Verilog, KLayout and Python 3 with pytest.
 | `make place-tile`, `make place-top` | synthesis and the placement stages of one level |
 | `make views-tile` | the tile's LEF and Liberty for the top, from its final database (`TILE_VIEW_SOURCE=placed` or `cts` for earlier stages) |
 | `make gds-tile`, `make gds-top` | a level through clock tree, routing and fill to GDS |
-| `make signoff` | every level from a clean checkout to GDS, `signoff` on each, then the project's own checks (`make checks`); about four hours on 15 cores |
+| `make signoff` | every level from a clean checkout to GDS, `signoff` on each, then the project's own checks (`make checks`); about five and a half hours on 15 shared cores |
 | `make test-model` | the model's own tests |
 | `signoff run signoff/dbf_top.toml` | sign-off of one level (`dbf_tile` alike) |
 
