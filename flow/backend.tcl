@@ -9,6 +9,18 @@ proc read_backend_constraints {} {
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 }
 
+# Extracted parasitics for a stage's reports. extract_parasitics alone
+# leaves the timer without wires until the SPEF is read back, so the tile's
+# routed and final reports up to route-3 were wire-free. One read for each
+# corner, since a single read leaves the fast corner's hold a few ps off.
+proc read_extracted {stage} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::build_dir/$stage.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/$stage.spef
+    }
+}
+
 proc slack_summary {} {
     set fields {}
     foreach corner {slow fast} {

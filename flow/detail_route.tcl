@@ -18,6 +18,6 @@ global_connect
 save_stage routed
 
 # Extraction drops the router's patches, so it follows the save.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted routed
 report_stage routed
 report_clock_tree routed

@@ -13,7 +13,7 @@ check_supplies 1
 save_stage final
 write_def $build_dir/final.def
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted final
 report_stage final
 report_clock_tree final
 report_design_area

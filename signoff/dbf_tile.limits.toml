@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze: 72.900 um square
+[[goal]]
+figure = "die_area_um2"
+max = 5314.5

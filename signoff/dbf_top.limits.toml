@@ -70,3 +70,18 @@ macro_mw = { fakeram7_256x32 = 4.0, fakeram_256x64 = 6.0 }
 [[goal]]
 figure = "bench_sums_per_cycle"
 min = 1.0
+
+# partial sums in to out, at most four cycles
+[[goal]]
+figure = "bench_up_to_dn_cycles"
+max = 4
+
+# delay-word update to the tracking loop's correlator input, at most 20 cycles
+[[goal]]
+figure = "bench_loop_latency_max"
+max = 20
+
+# outline fixed at RTL freeze: 374.112 x 187.056 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 69980.0
