@@ -222,12 +222,19 @@ include flow/backend_tile.mk
 # top back end
 include flow/backend_top.mk
 
+# GDS and layout pictures
+include flow/layout.mk
+
 include flow/checks.mk
+
+# hand-off views for chip integration
+include flow/handoff.mk
 
 # sign-off
 # Every level from its RTL to GDS, signoff on each, then the project's own
-# checks on what signoff wrote. A level that fails stops neither the other
-# level nor the checks; the target fails if anything did. Two jobs let the
+# checks on what signoff wrote and the hand-off views. A level that fails
+# stops neither the other level nor the checks and views, and is not built
+# again for the views; the target fails if anything did. Two jobs let the
 # top's synthesis run beside the tile's back end, and the tile's sign-off
 # beside the top's back end.
 SIGNOFF_CORES ?= 8
@@ -246,4 +253,5 @@ signoff:
 	@rc=0; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-levels || rc=1; \
 	$(MAKE) -k checks || rc=1; \
+	$(MAKE) -k handoff $(HANDOFF_FROM_BUILT) || rc=1; \
 	echo "make signoff: exit $$rc"; exit $$rc

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and worked concrete cases through it. A
 second review of the plan followed with four more cases (R2-1 to R2-4), and
-writing the specification turned up a few more (S-1 to S-4). Each row gives the
+writing the specification turned up a few more (S-1 to S-4), and closing the
+top's layout one more (P-1). Each row gives the
 failing case as it stood in the plan, the fix now in ``plan.rst`` and
 ``interface.rst``, and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
@@ -158,3 +159,19 @@ their ``+test=`` argument.
      - The bounds are those standing after edge ``j + 2`` of the update at
        ``j + 6``.
      - bench ``refresh``; model tests
+   * - P-1
+     - The delay-line and tap-table stacks are four SRAMs tall and fill the
+       centre column across the spine, so the chain and the adder tree's last
+       stage cross some 58 um where no repeater can stand. The placer split
+       the centre add (x 139 um) from its registers (x 254 um), and one BUFx10
+       drove 114 um of wire for 160 ps: setup -47.4 ps at SS on 26 endpoints
+       into ``u_chain.centre_sum`` (top-be-8).
+     - serious
+     - Each stack is split at the spine, which opens a passage 14.2 um tall
+       through the column. Global placement holds the ``node_sum`` and
+       ``centre_sum`` registers in the passage and lets them go for
+       legalization, so the total stage, the centre add and the centre
+       registers stand together, and global-route repair works to a 25 ps
+       setup margin. No RTL change.
+     - top-be-11 at global route: worst chain endpoint +25.2 ps at SS
+       (``runs/top-centre-stage.rst``); sign-off of the routed top

@@ -1,77 +1,360 @@
 Integration notes
 =================
 
-``dbf_top`` is one hard block of 374.11 x 187.06 um with eight copies of the
-hard tile ``dbf_tile`` (72.90 um square) and ten SRAMs inside. This note says
-what the chip around it must provide. Ports and registers are in
-``interface.rst``.
+``dbf_top`` is one hard block of 374.11 x 187.06 um. It holds eight copies of
+the hard tile ``dbf_tile`` (72.90 um square) and ten SRAMs, and it takes
+eight channel samples per cycle of a 1.2 GHz clock and passes two beams'
+partial sums on to the next node chip. This note says what the chip around
+it must provide, how the block's views were made and checked, and where they
+fall short. Ports and registers are specified in ``interface.rst``.
 
-Pins and routing
-----------------
+Figures below name the run that made them. The runs are recorded in
+``runs/``. The latest routed top is top-be-8, built on the tile of route-3
+and signed off as OPEN in signoff-top-8 and again in make-signoff-1.
+
+Pins
+----
+
+The pins are placed by ``flow/floorplan_top.tcl``. Pins on the north and
+south edges are on M5 and M7, pins on the west and east edges on M4 and M6.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
+     - where
    * - south
-     - ``sample_i``, ``sample_q`` under the centre column; ``clk`` at the
-       south-west corner
+     - ``clk``
+     - at the south-west corner, on M5, 1.0 um from the west edge
+   * - south
+     - ``sample_i``, ``sample_q``
+     - under the centre column, x from 158.6 to 215.4 um
    * - west
-     - ``up_sum``, ``up_valid``, in the spine
+     - ``up_sum``, ``up_valid``
+     - in the spine, y from 76.1 to 111.0 um
    * - east
-     - ``dn_sum``, ``dn_valid``, in the spine
+     - ``dn_sum``, ``dn_valid``
+     - in the spine, y from 76.1 to 111.0 um
    * - north
-     - register port, resets, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``, above the centre column
+     - ``cfg_clk``, ``cfg_rst_n``, ``rst_n``, register port, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - above the centre column, x from 158.6 to 215.4 um
 
-Signals use M1 to M7. M8 and M9 are the block's power straps, which the chip
-grid joins from above. Partial sums go from one chip's east edge to the next
-chip's west edge, so a chain of nodes is placed east to west in sample order.
+The block's signals use M1 to M7. M8 and M9 carry its power straps, which the
+chip grid joins from above. Exact pin shapes are in the LEF abstract.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` must reach the south-west pin from the converters with at most the
-input budgets of the specification (samples 375 ps, partial sums 333 ps,
-counted from the mean clock arrival at the port registers). Inside the block
-the clock reaches every register within 595 ps of the pin, with at most 100 ps
-of skew. ``cfg_clk`` is independent of ``clk`` and may be stopped while the
-port is idle. Both resets may be asserted at any time; ``interface.rst`` gives
-the outcome against every phase of the handshake.
+``clk`` must reach the pin at the south-west corner. From there the block's
+own tree carries it to every register, so the chip sees the block's insertion
+delay on every path that enters or leaves it. Timed flat over both levels
+(``make flat-timing`` on make-signoff-1, top-be-8 with route-3's tile), the
+latest register is reached 500.8 ps after the pin at SS and 351.4 ps after it
+at FF, with a skew of 103.2 ps at SS and 85.2 ps at FF. The specification
+allows 595 ps of insertion and 100 ps of skew, so the SS skew is a miss that
+stands in ``signoff/pending``.
 
-Test
-----
+The views model that insertion as clock-tree arcs on their clock pins
+(``min_clock_tree_path`` and ``max_clock_tree_path``). A timer counts them
+only on a propagated clock. With an ideal clock at the chip level it takes
+the insertion out of every arc, and each port then looks several hundred
+picoseconds better or worse than it is. The views were characterized with a
+70 ps slew at the clock pins and their check and clock-to-output arcs are
+scalars in that slew. A much faster or slower clock edge at the pin moves the
+insertion and the input hold times. The sign-off SDC drives both clock pins
+with a BUFx4.
 
-``test_mode`` is for scan test only and must be low in operation. With it high
-the reset synchronizers are bypassed and every clock gate is open. Seven scan
-chains leave on the north edge: chains 0 to 3 run through the eight tiles in
-series (about 4,050 registers each), chains 4 and 5 hold the top's own ``clk``
-registers (1,736 each) and chain 6 its ``cfg_clk`` registers (76). Shift at
-100 MHz with ``test_mode`` and ``scan_en`` high. The scan register of the kit
-has only an inverted output, so a chain inverts at every such register; the
-chain lengths and inversions follow from the netlist.
+``cfg_clk`` (100 MHz) is independent of ``clk``. It may be stopped while the
+register port is idle, but it must run while either reset is asserted,
+because both resets reach the port's side through synchronizers on
+``cfg_clk``.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the port's registers, as
+the block's own SDC measures it. An input delay of 375 ps means that the chip
+may change the input up to 375 ps after the clock edge reaches those
+registers, and a minimum of 0 ps that it must hold the input until that edge.
+An output delay of 333 ps means that the block leaves the chip 333 ps before
+the next edge. The ``func`` budgets are the specification's and stand in
+``signoff/dbf_top.limits.toml``. The ``shift`` budgets are the block's own
+choice for the tester.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` (``clk`` 833.3 ps, ``cfg_clk`` 10 ns)
+     - ``shift`` (both clocks 10 ns)
+   * - ``sample_i``, ``sample_q``
+     - ``clk``
+     - input 0 to 375 ps
+     - input 0 to 333 ps
+   * - ``up_sum``, ``up_valid``
+     - ``clk``
+     - input 0 to 333 ps
+     - input 0 to 333 ps
+   * - ``dn_sum``, ``dn_valid``
+     - ``clk``
+     - output 0 to 333 ps
+     - output 0 to 333 ps
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``cfg_clk``
+     - input 0 to 5 ns
+     - input 0 to 5 ns
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     - output 0 to 5 ns
+     - output 0 to 5 ns
+   * - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
+     - ``clk``
+     - 0 to 333 ps
+     - 0 to 333 ps
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``cfg_clk``
+     - 0 to 333 ps
+     - 0 to 5 ns
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - at most one ``clk`` period to the synchronizers, no hold check
+     - at most 10 ns, no hold check
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held low
+     - held high
+
+Both modes count 25 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation (10% on the SRAMs). The SDC drives data inputs with a BUFx2 and
+loads every output with 10 fF.
 
 Power
 -----
 
-The block draws its supply over the M9 straps, which the chip must feed at
-points at most 40 um apart along each strap, including points over the SRAM
-stacks in the centre column. The static IR budget of 3% per rail is shared as
-2.5% in the top and 0.5% in each tile.
+The block is fed through its M9 straps, and the chip must feed them where the
+block's IR analysis did. ``flow/power_sources_top.py`` (``make
+power-sources-top``) puts the points on the grid of ``flow/grid_top.tcl``, and
+they stand in ``[power]`` of ``signoff/dbf_top.toml``. Each net has 99 points:
+
+* five along every second M9 strap of the net, at y = 19.54, 56.48, 93.42,
+  130.36 and 167.30 um, on the VDD straps at x = 8.08 + 20k um and the VSS
+  straps at x = 6.08 + 20k um (k = 0 to 18);
+* four more at y = 94.44 um over the SRAM stacks, at x = 168.08, 178.08,
+  188.08 and 198.08 um (VDD) and 2 um further west (VSS).
+
+With these points the top's static drop was 1.817% in signoff-top-8 and the
+tile's 0.189%, 2.005% on VDD and 1.784% on VSS in all (IR sum of
+make-signoff-1), against the specification's 3% per rail. The top's figure
+counts 4 mW per 256x32 and 6 mW per 256x64 SRAM, which are the
+specification's estimates, so it is an estimate too. Fewer or farther feed
+points raise the drop at the SRAM stacks first.
+
+Resets
+------
+
+Each reset asserts asynchronously at its synchronizer and reaches the logic
+through two more registers, so every register sees it begin and end at an
+edge of its own clock. The clocks must therefore run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - clocks it needs
+     - after release
+   * - ``rst_n``
+     - the control and configuration registers of the ``clk`` domain (the
+       datapath pipelines and register files hold no reset) and, through a
+       second synchronizer, the port's acknowledge on the ``cfg_clk`` side
+     - ``clk`` and ``cfg_clk``
+     - ``dn_valid`` rises after edge R + 7, where R is the first ``clk``
+       edge that samples ``rst_n`` high. The node's own share of ``dn_sum``
+       is unspecified for 48 more cycles, while the tile register files
+       still hold samples from before the reset
+   * - ``cfg_rst_n``
+     - the register port's ``cfg_clk`` side
+     - ``cfg_clk``
+     - the port takes a new request once the acknowledge that it sees is low
+
+A chip reset holds both resets low for at least four cycles of each clock
+with both clocks running, then releases them in either order. With ``rst_n``
+low, ``dn_valid`` is low and ``dn_sum`` zero from the fourth ``clk`` edge on.
+Configuration registers keep their reset values until they are written. An
+access in the first cycle after either reset is performed normally and may
+wait for the other side's reset to end. ``interface.rst`` gives the outcome of
+each reset against every phase of the handshake.
+
+Test
+----
+
+``test_mode`` is for scan test only and must be low in operation. With it
+high the reset synchronizers pass the resets straight through and every clock
+gate is open. ``scan_en`` selects the scan input of every scan register. The
+tester shifts at 100 MHz on both clocks with ``test_mode`` and ``scan_en``
+high, and captures with ``scan_en`` low and ``test_mode`` still high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - content
+     - registers
+   * - 0 to 3
+     - ``clk``
+     - tile chain k of ``u_tile0`` to ``u_tile7`` in series
+     - 4,040 to 4,048
+   * - 4, 5
+     - ``clk``
+     - the top's own registers
+     - 1,736 each
+   * - 6
+     - ``cfg_clk``
+     - the register port's ``cfg_clk`` side
+     - 76
+
+The register counts are those of the scan-shift check on top-be-8's netlist
+(``make scan-shift``, recorded in make-signoff-1). The kit's scan register has
+only an inverted output, so the data inverts at every such register along a
+chain. The reset synchronizers are not scanned.
+
+Node chips in a chain
+---------------------
+
+Up to 16 node chips form a chain. Each chip's ``dn_sum`` and ``dn_valid``
+drive the next chip's ``up_sum`` and ``up_valid``, from the east edge of one
+block to the west edge of the next, so the chips are placed east to west in
+sample order. The first chip holds ``up_valid`` low, which makes its
+upstream sum zero whatever ``up_sum`` carries. Its tracking loops see no
+upstream sum and count only while ``up_valid`` is high, so they never update.
+The last chip's ``dn_sum`` carries the array's two beams. Each node adds three
+cycles from ``up_sum`` to ``dn_sum``, and ``dn_valid`` stays high while the
+node runs, whatever ``up_valid`` does.
+
+The link is a single-cycle path on ``clk`` from the east registers of one
+block to the west registers of the next. On budgets alone it does not close
+when both chips' clocks reach their blocks together, because the upstream
+block may take up to 500 ps (833.3 less 333 ps) to its ``dn_sum`` pin while
+the downstream block counts on the data by 333 ps, and the wire between them
+comes on top. So the chip must either make the downstream clock lag by that
+much and the wire (as a clock forwarded along the chain would), or close the
+link on the blocks' own figures from their Liberty views. Hold bounds the lag
+from the other side, since the downstream block needs ``up_sum`` held until
+its own clock edge.
+
+Known limits
+------------
+
+* ``test_mode`` holds every clock gate open, because the test enable of every
+  gate is driven by ``test_mode``. In capture cycles every gated register
+  loads, so the gates' enable logic is not exercised by scan test and its
+  faults are not covered. Moving the test enable to ``scan_en`` would need a
+  change of every gate and a new sign-off of both levels.
+* The block is not signed off. The top's setup (-47.4 ps at SS), hold
+  (-14.1 ps at FF), four slews over the limit and the flat SS skew
+  (103.2 ps) are open in signoff-top-8 and make-signoff-1, and stand in
+  ``signoff/pending``.
+* The platform has no layout for its SRAMs, so the ten SRAMs are empty cells
+  in the top's GDS. Their LEF, the fakeram Liberty and the project's own
+  simulation models are all there is.
+* The SRAMs' Liberty is typical-only. The top's timing at SS and FF, its
+  views and its IR figure rest on it and are estimates.
+* The views carry one clock-to-output arc per output, taken from the latest
+  arrival. A hold check at the next level therefore reads the latest arrival
+  as the earliest and comes out optimistic (see the view check below).
+* The views carry neither on-chip variation nor clock uncertainty. The chip
+  must apply its own, as it does for any cell.
 
 Hand-off views
 --------------
 
-The tile is routed. ``make gds-tile views-tile`` writes its GDS
-(``build/dbf_tile/final.gds``), netlist (``final.v``), DEF and database, and its
-abstract and Liberty for each corner from the final database, each corner in
-a session of its own (``build/dbf_tile/views/``). The Liberty views are timed
-on the tile's extracted wires with a 70 ps slew at ``clk``, about the slew
-that the top's branch buffers deliver at the tile pins (48 to 71 ps in
-top-be-7). Their arcs are scalars, so a much faster or slower clock edge at
-the pin shifts the tile's insertion and its input hold times. Sign-off writes its SPEF for
-each corner under ``build/signoff/dbf_tile/parasitics/``. The SDC is
-``constraints/dbf_tile.sdc`` (functional) and ``constraints/dbf_tile_shift.sdc``
-(scan shift). The top's final views follow the same pattern once it is
-routed.
+``make handoff`` writes the views of both levels under
+``build/handoff/dbf_tile/`` and ``build/handoff/dbf_top/`` from each level's
+final database (``build/LEVEL/final.odb``, ``final.def``, ``final.v`` and
+``final.gds``). ``make signoff`` builds them too, after the checks, from what
+its levels left. The tile's Liberty, LEF and SPEF are the views that the top
+was built and signed off with, made by ``flow/views_tile.tcl`` (``make
+views-tile``), and are copied. The top's are made by ``flow/handoff_views.tcl``.
+Every Liberty view is written by ``write_timing_model`` in an OpenROAD session
+of its own that holds only its corner's libraries, because with several
+corners loaded the fast view would get the slow clock-to-output and hide hold.
+Each session reads the level's functional SDC without its port drivers, since
+a driver on a clock pin would count into every arc. The tile's SDC drops them
+under ``::abstract_views``, and the top's SDC is read with ``set_driving_cell``
+turned into a no-op.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files (in ``build/handoff/LEVEL/``)
+     - made by
+     - checked by
+   * - GDS
+     - ``LEVEL.gds``
+     - KLayout from ``final.def`` (``flow/layout.mk``), the top with the tile's
+       GDS merged, copied
+     - sign-off's DRC and LVS on the same file
+   * - LEF
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, the tile's with M1 to M5
+       obstructed over the whole tile
+     - the tile's by the top's placement, routing and DRC, the top's by
+       nothing yet
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``write_timing_model``, one session per corner
+     - the view check below
+   * - netlist
+     - ``LEVEL.v``
+     - ``write_verilog`` of ``final.odb`` by the flow's final stage, copied
+     - not on its own (sign-off's netlist checks read the netlist that
+       sign-off writes from the same database)
+   * - SPEF
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - ``extract_parasitics`` with the platform's rules, in each corner's
+       view session
+     - read back by the view sessions and the view check
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``write_sdc`` from ``final.odb`` with the mode's SDC
+       (``flow/handoff_sdc.tcl``)
+     - read back alone in a new session
+
+The platform's extraction rules hold one process corner, so the three SPEFs of
+a level carry the same values. The SDCs are written from the final database
+rather than copied, because the source SDCs find the registers that the port
+budgets count from with the sign-off command's ``sdc.tcl`` while the written
+ones name them (``-reference_pin``) and need nothing but a timer. They also
+set the clocks propagated. The reasons for every exception are in the source
+SDCs in ``constraints/``. Read back alone in a new session, each written SDC
+must give the same worst and total slack at slow and fast and the same slack
+at every port as its source, or make removes it.
+
+The SS and FF views of the top rest on the SRAMs' typical-only Liberty and on
+the tile's views, and are estimates. So is everything at TT, a corner that
+the specification does not sign off, whose views serve power and IR analysis.
+
+View check
+^^^^^^^^^^
+
+Each Liberty view is timed against its own routed level at its corner
+(``flow/handoff_ports.tcl`` and ``flow/handoff_check.tcl``). The routed level
+is timed from ``final.odb`` and the view's SPEF with the view's own settings,
+and for every port the worst setup and hold path is kept with its slack and
+its launch time or arrival. The view is then timed alone, in a wrapper with
+the level's ports, from an SDC that gives every input the routed level's
+launch time and sets the clocks propagated. An input's slack comes from the
+view's check arcs, and an output's is the routed level's required time less
+the view's arrival. Both sides go without clock uncertainty and without the
+on-chip variation derate, which the views do not carry. Inputs and the setup
+side of outputs must agree within 1 ps at every port. The hold side of
+outputs is reported, since the views' single clock-to-output arc is the
+latest arrival. Paths through an SRAM or a tile are counted apart as
+estimates. ``make test-handoff-check`` shows the check failing on the tile's
+SS view against its FF timing and on a missing view, and the SDC read-back
+failing on the shift SDC under the functional name.

@@ -66,38 +66,64 @@ sign-off configuration.
 Coverage and mutants
 --------------------
 
-From ``signoff run --only coverage,mutants`` on commit ``3605761``'s RTL with
-the benches above: 100% of lines and 100% of branches at the top. Mutants: 30
-of 30 and 17 of 20 in control logic at the top, 30 of 30 and 16 of 20 at the
-tile. The survivors and what was tried against them:
+From ``signoff run --only lock,design,bench,coverage,mutants`` on the working
+tree of 2026-12-22, with the benches above: 100% of lines (472) and branches
+(212) at the top and 100% of lines (76) and branches (40) at the tile. Mutants
+caught at the top: 30 of 30 drawn over all modules and 17 of 20 in control
+logic, one more proved equivalent by the check itself. At the tile: 30 of 30
+and 16 of 20, one more proved equivalent. Both bars are met.
+
+The check's own prover leaves seven survivors undecided. We answered them with
+proofs in ``tests/formal/`` (``python3 tests/formal/run.py``, outside CI, about
+a minute; its ``README.rst`` describes each proof and the control run that
+must fail). They still show as survivors in the check, which does not read
+these proofs.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why no test shows it
-   * - top 101
-     - ``ack_sync`` stuck at 1 in the port's acknowledge confirmation
-     - A clk-side reset reaches the ``cfg_clk`` state machine at the third
-       ``cfg_clk`` edge at the earliest, the same edge at which the dropped
-       acknowledge could first be seen, and the reset wins there. Sweeps of
-       ``rst_n`` at every ``clk`` offset from launch to nine ``cfg_clk``
-       cycles later, with several pulse widths, do not show it. We believe it
-       is unobservable but have no proof.
+     - outcome
+   * - tile 97, 102
+     - beam 1's taps (97: ``taps`` and ``taps_negated``, 102:
+       ``taps_negated`` alone) load on every edge instead of on
+       ``reset | load_delay[1]``
+     - Equivalent at the tile's outputs (``tile_coefficients.sby`` and
+       ``tile_datapath.sby``). The mutant registers hold a stale set only
+       after a reset and before the next load, while the weights are zero.
+   * - tile 104, 105
+     - beam 0's ``weight_i_negated`` (104) and beam 1's ``weight_i`` (105)
+       load on every edge instead of on ``reset | load_delay[3]``
+     - Equivalent inside ``dbf_top`` with ``test_mode`` low
+       (``tile_coefficients.sby`` with resets of two cycles or more, and
+       ``register_port.sby``, which shows that the tiles never get a shorter
+       one). Driven alone, the tile shows them at the third edge after a
+       one-cycle reset, where the stale staged weight meets taps still in the
+       pipeline. The specification gives no tile output there and the tile
+       testbench checks none, so no test from the specification catches
+       them.
    * - top 90, 94
-     - ``rdata_valid`` inverted as the load condition of a delay line's odd
-       word register
-     - Every pair of ``COMMON`` values among 0, 1, 2, 3, 37, 100, 254 to 257,
-       510 and 511 on channels 0 and 7, resets followed by ``COMMON`` 48 to 511
-       of both parities, and the workload do not show it. Its effect appears
-       to stay inside the unspecified window after a ``COMMON`` write.
-   * - tile 97, 102, 104, 105
-     - the enables of the tile's coefficient pipeline stuck at 1
-     - Loads on consecutive edges, one beam loading while the other is idle,
-       and noise on idle load buses do not show it. Each stage seems to copy a
-       register that changes only one edge earlier on the same load, so the
-       mutants may be equivalent; the prover did not decide them in its time.
+     - ``rdata_valid`` inverted as the load condition of ``word_odd`` in the
+       delay lines of channels 7 (90) and 0 (94)
+     - Not equivalent. ``delay_line.sby`` proves that the delay line's output
+       differs only at edge ``W + 5`` after a ``COMMON`` write at access edge
+       ``W``, inside the window ``W + 1`` to ``W + 7`` that the specification
+       leaves open, and the value there is still a sample of the channel or
+       zero. Sweeps of ``COMMON`` pairs among 0, 1, 2, 3, 37, 100, 254 to 257,
+       510 and 511 and resets followed by ``COMMON`` 48 to 511 had not shown
+       them. They stay survivors.
+   * - top 101
+     - ``ack_sync`` stuck at 1 in the port's ``ack_confirmed``
+     - Equivalent with ``test_mode`` low, for any phase of the two clocks with
+       ``cfg_clk`` at no more than half the frequency of ``clk``
+       (``register_port.sby``). A clk-side reset always reaches the
+       ``cfg_clk`` state machine no later than the dropped acknowledge. With
+       ``test_mode`` high a ``rst_n`` pulse between two ``cfg_clk`` edges
+       reaches the ``clk`` side alone, and the port can then reach the state
+       in which the mutant differs. The
+       specification has the ``cfg_clk`` side see every reset at its next
+       edge in that mode and defines no register values there.
 
 Gate-level simulation
 ---------------------

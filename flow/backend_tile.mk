@@ -29,7 +29,7 @@ SETTINGS_tile_grt = $(SETTINGS_tile_cts) ROUTE_LAYER_ADJUSTMENT
 SETTINGS_tile_routed = CLOCK_ROUTING_LAYERS
 SETTINGS_tile_final = CLOCK_WIRE_LAYER CLOCK_ROUTING_LAYERS FILL_MASTERS
 
-.PHONY: cts-tile grt-tile route-tile final-tile gds-tile picture-tile backend-tile
+.PHONY: cts-tile grt-tile route-tile final-tile gds-tile backend-tile
 
 # stage, input, script
 define tile_backend_stage
@@ -49,24 +49,9 @@ $(eval $(call tile_backend_stage,grt,cts.odb,global_route.tcl))
 $(eval $(call tile_backend_stage,routed,grt.odb,detail_route.tcl))
 $(eval $(call tile_backend_stage,final,routed.odb,finish.tcl))
 
-# GDS, streamed by KLayout from the final DEF with the platform's layer map
-build/dbf_tile/final.gds: build/dbf_tile/final.odb flow/stream_gds.py
-	@echo "dbf_tile: GDS, log in build/dbf_tile/logs/gds.log"
-	@klayout -zz -rd in_def=build/dbf_tile/final.def -rd out=$@ -rd top=dbf_tile \
-		-rd tech_file=$(KLAYOUT_TECH_FILE) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
-		-rd gds="$(GDS_FILES)" -r flow/stream_gds.py > build/dbf_tile/logs/gds.log 2>&1 \
-		|| { tail -20 build/dbf_tile/logs/gds.log; exit 1; }
-
-# layout picture
-doc/images/dbf_tile.png: build/dbf_tile/final.gds flow/picture.py
-	@mkdir -p doc/images
-	klayout -zz -rd gds=build/dbf_tile/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ \
-		-rd width=800 -rd layers="40 50" -r flow/picture.py
-
 cts-tile: build/dbf_tile/cts.odb
 grt-tile: build/dbf_tile/grt.odb
 route-tile: build/dbf_tile/routed.odb
 final-tile: build/dbf_tile/final.odb
 gds-tile: build/dbf_tile/final.gds
-picture-tile: doc/images/dbf_tile.png
 backend-tile: gds-tile views-tile

@@ -318,3 +318,33 @@ proc equalize_leaves {window tolerance cell rounds} {
     }
     estimate_parasitics -placement
 }
+
+# Pins clocked more than the tolerance ahead of the latest one get a delay
+# cell each, sized to come closest to it; a second round takes those still
+# early.
+proc equalize_pins {pins spine_y tolerance cells rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set arrivals {}
+        foreach pin $pins {
+            dict set arrivals $pin [clock_arrival [get_pins $pin] slow max]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+        set added 0
+        dict for {pin arrival} $arrivals {
+            if {$arrival >= $latest - $tolerance} continue
+            set iterm [sta::sta_to_db_pin [get_pins $pin]]
+            lassign [pin_location $iterm] x y
+            set y [expr {$y < $spine_y ? $y + 2.0 : $y - 2.0}]
+            set delay [add_buffer [[$iterm getNet] getName] [list $pin] [lindex $cells 0] [list $x $y] clk_pin_delay]
+            fit_buffer $delay $cells [list apply {{pin latest} {
+                return [expr {abs([clock_arrival [get_pins $pin] slow max] - $latest)}]}} $pin $latest]
+            incr added
+        }
+        utl::info FLW 152 [format "Pin round %d: %d pins from %.1f to %.1f ps, %d delay cells" \
+            $round [llength $pins] $earliest $latest $added]
+        if {$added == 0} break
+    }
+    estimate_parasitics -placement
+}

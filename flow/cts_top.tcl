@@ -117,6 +117,20 @@ foreach half {west east} {
     lappend tile_tree [$branch getName]
 }
 
+# tile pins
+# The east branch's pins came 15 ps after the west ones and the pins spread
+# over 37 ps (top-be-8), which went straight into the flat skew. Early pins
+# get a delay cell of their own, on the spine side of the pin.
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+set tile_pins {}
+foreach pin $tile_clock_pins {
+    lappend tile_pins [[$pin getInst] getName]/clk
+}
+equalize_pins $tile_pins $spine_y $::env(TOP_SKEW_TOLERANCE) $::env(TOP_DELAY_CELLS) 2
+
 # balance
 # The tiles' registers see the tile pin's arrival plus the tile's own
 # insertion from its Liberty view. The top's registers are delayed by buffers
@@ -125,11 +139,6 @@ foreach half {west east} {
 # (below their latest). Each buffer is tried as every delay cell and kept as
 # the one that comes closest, or taken out if none brings them closer. A
 # BUFx4 alone moved the top's registers 76 ps (top-be-5), past the tiles.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
 proc balance_error {window} {
     return [expr {[tile_mean slow] - ([register_max slow] - $window / 2.0)}]
 }
@@ -207,6 +216,15 @@ foreach feed $feeds {
     lassign $feed pin net x y
     add_buffer [$net getName] [list [[$pin getInst] getName]/clk] BUFx4_ASAP7_75t_L [list $x $y] clk_sram
 }
+
+# scan chains along the tree
+# The chains were ordered by location at global placement, before the tree
+# existed, and neighbours on branches far apart missed hold at the fast
+# corner (top-be-8). Each chain keeps its flops and follows the tree instead.
+source flow/scan.tcl
+source flow/scan_order.tcl
+restitch_by_clock clk {{scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]}}
+restitch_by_clock cfg_clk {{scan_in[6] scan_out[6]}}
 
 read_constraints
 set_wire_rc -clock -layer M5

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/clock_top.tcl
 set ::clock_tree_built 1
-open_stage routed
+open_stage eco
 
 # fill
 # Plain fillers only, since decap cells added after routing can break the

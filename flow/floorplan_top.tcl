@@ -88,43 +88,62 @@ for {set index 0} {$index < 4} {incr index} {
 
 # SRAM stacks
 # The SRAMs stay upright, so their M4 supply rails run across the M5 straps.
-# Each stack of four delay lines is centred on the die. The outer tiles' lines
-# take the slots next to the spine, since their routes to the spine are longest.
-# Stacked SRAMs stand 1 um or more apart. Abutted, each lowest read-data
-# pin sat 24 nm short of the M4 spacing to the obstruction of the SRAM below,
-# and the detailed router could not clear the seven markers (top-be-4).
+# Each stack is split at the spine into halves that stand against the core's
+# south and north edges. The gap between them is a passage through the centre
+# column for the chain, the adder tree and their repeaters. With the stacks
+# whole, the chain crossed some 58 um where no repeater could stand, and the
+# placer split the centre add from its registers (top-be-8, -47 ps at SS).
+# The outer tiles' lines take the slots next to the spine, since their routes
+# to the spine are longest. Stacked SRAMs stand 1 um or more apart. Abutted,
+# each lowest read-data pin sat 24 nm short of the M4 spacing to the
+# obstruction of the SRAM below, and the detailed router could not clear the
+# seven markers (top-be-4).
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set core_box [$block getCoreArea]
+set core_low [microns [$core_box yMin]]
+set rows [expr {int(([microns [$core_box yMax]] - $core_low) / $row_height + 1e-6)}]
+set core_high [expr {$core_low + $rows * $row_height}]
 set delay_srams [instances_of fakeram7_256x32]
 set sram_pitch [snap_up [expr {$sram_height + 1.0}] 0.54]
-set stack_y [snap [expr {($height - 3 * $sram_pitch - $sram_height) / 2}] 2.16]
+set slot_y [list $core_low [expr {$core_low + $sram_pitch}]]
+set upper [expr {$core_low + [snap_down [expr {$core_high - $sram_height - $core_low}] $row_height]}]
+lappend slot_y [expr {$upper - $sram_pitch}] $upper
+set passage_low [expr {[lindex $slot_y 1] + $sram_height}]
+set passage_high [lindex $slot_y 2]
+utl::info FLW 121 [format "Spine passage through the centre column from y %.2f to %.2f um" $passage_low $passage_high]
 set west_stack_x [snap_up [expr {$column_west + $pin_channel}] 0.432]
 set east_stack_x [snap_up [expr {$west_stack_x + $delay_width}] 0.432]
 foreach {channel_index slot} {1 0 0 1 4 2 5 3} {
     place_macro -macro_name [lindex $delay_srams $channel_index] \
-        -location [list $west_stack_x [expr {$stack_y + $slot * $sram_pitch}]] -orientation R0
+        -location [list $west_stack_x [lindex $slot_y $slot]] -orientation R0
 }
 foreach {channel_index slot} {2 0 3 1 7 2 6 3} {
     place_macro -macro_name [lindex $delay_srams $channel_index] \
-        -location [list $east_stack_x [expr {$stack_y + $slot * $sram_pitch}]] -orientation MY
+        -location [list $east_stack_x [lindex $slot_y $slot]] -orientation MY
 }
 
-# The tap tables stand on the spine, beam 0 below beam 1.
+# The tap tables stand on either side of the passage, beam 0 below beam 1.
 set table_srams [instances_of fakeram_256x64]
 set table_x [snap_up [expr {$east_stack_x + $delay_width + $pin_channel}] 0.432]
-set table_y [snap [expr {($height - $sram_pitch - $sram_height) / 2}] 2.16]
-foreach sram $table_srams slot {0 1} {
-    place_macro -macro_name $sram -location [list $table_x [expr {$table_y + $slot * $sram_pitch}]] -orientation MY
+foreach sram $table_srams slot {1 2} {
+    place_macro -macro_name $sram -location [list $table_x [lindex $slot_y $slot]] -orientation MY
 }
 
 # pin channels
 # The placer would fill the channels in front of the SRAM pins, and global
 # routing then overflows at their mouths. Soft blockages keep them for
-# routing and for the hold buffers that the SRAM inputs need.
-set stack_top [expr {$stack_y + 3 * $sram_pitch + $sram_height}]
+# routing and for the hold buffers that the SRAM inputs need. The passage
+# stays open.
+set stack_top [expr {$upper + $sram_height}]
+set table_west [expr {$table_x + $table_width}]
+set table_top [expr {[lindex $slot_y 2] + $sram_height}]
 foreach {x_low x_high y_low y_high} [list \
-    [expr {$west_stack_x - $pin_channel}] $west_stack_x $stack_y $stack_top \
-    [expr {$east_stack_x + $delay_width}] $table_x $stack_y $stack_top \
-    [expr {$table_x + $table_width}] [expr {$table_x + $table_width + $pin_channel}] \
-        $table_y [expr {$table_y + $sram_pitch + $sram_height}]] {
+    [expr {$west_stack_x - $pin_channel}] $west_stack_x $core_low $passage_low \
+    [expr {$west_stack_x - $pin_channel}] $west_stack_x $passage_high $stack_top \
+    [expr {$east_stack_x + $delay_width}] $table_x $core_low $passage_low \
+    [expr {$east_stack_x + $delay_width}] $table_x $passage_high $stack_top \
+    $table_west [expr {$table_west + $pin_channel}] [lindex $slot_y 1] $passage_low \
+    $table_west [expr {$table_west + $pin_channel}] $passage_high $table_top] {
     set blockage [odb::dbBlockage_create $block \
         [expr {round($x_low * $units)}] [expr {round($y_low * $units)}] \
         [expr {round($x_high * $units)}] [expr {round($y_high * $units)}]]

@@ -23,18 +23,20 @@ estimate_parasitics -global_routing
 report_stage grt_before_repair
 
 # repair
-repair_design
+# Four pins read 335 ps at sign-off against the 320 ps limit after a repair
+# without margin (top-be-8), so the limits are repaired with room to spare.
+repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations 10 -allow_congestion
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns 100
 # Hold on global-route parasitics: top-be-5 read -25.3 ps at fast here after
 # the tree stage had met its margin, and nothing repairs hold after this
 # stage. (In top-be-3, on a tile view with a wrong clock, this repair sat in
 # its first pass for over six minutes and was left out.)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_SLACK_MARGIN) -setup_margin 0
+repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -setup_margin 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build_dir/reports/grt_congestion_final.rpt
@@ -61,4 +63,10 @@ foreach net [[ord::get_db_block] getNets] {
 
 report_clock_tree grt
 report_stage grt
+
+# The chain's centre add and the adder tree's total stage cross the centre
+# column, and need 25 ps of setup slack here before detailed routing.
+set chain_pins [get_pins -of_objects [get_cells {u_chain.centre_sum* u_adder_tree.node_sum*}] -filter "direction == input"]
+report_checks -path_delay max -scenes slow -to $chain_pins -group_path_count 10 -format end > $build_dir/reports/grt_chain.txt
+report_checks -path_delay max -scenes slow -to $chain_pins -fields {slew cap fanout} >> $build_dir/reports/grt_chain.txt
 save_stage grt

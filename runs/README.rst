@@ -274,3 +274,43 @@ which top-be-8 first used as written with the tile's wires.
      - 0 router markers, drc passes
      - 3,451.6
      - top-backend.rst, signoff-top-2.rst, make-signoff-1.rst
+   * - top-be-9
+     - dbf_top
+     - global route (tile views of its global route)
+     - -14.6
+     - -119.5
+     - +16.5
+     - 0
+     - not run
+     - 3,677.5
+     - top-centre-stage.rst
+   * - top-be-10
+     - dbf_top
+     - global route
+     - -28.8
+     - -203.8
+     - +19.4
+     - 0
+     - not run
+     - 3,666.7
+     - top-centre-stage.rst
+   * - top-be-11
+     - dbf_top
+     - global route
+     - -37.2
+     - -75.0
+     - +17.9
+     - 0
+     - not run
+     - 3,572.4
+     - top-centre-stage.rst
+   * - top-be-12
+     - dbf_top
+     - global route (trial, not kept)
+     - -36.6
+     - -64.7
+     - +19.5
+     - 0
+     - not run
+     - 3,625.0
+     - top-centre-stage.rst
