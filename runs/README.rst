@@ -314,3 +314,13 @@ which top-be-8 first used as written with the tile's wires.
      - not run
      - 3,625.0
      - top-centre-stage.rst
+   * - top-be-13
+     - dbf_top
+     - ECO on the routed top (flow's extraction)
+     - -6.0
+     - -12.4
+     - +6.4
+     - 0
+     - 0 router markers
+     - 3,574.1
+     - top-be-13.rst

@@ -29,7 +29,7 @@ sign-off figures below are still top-be-8's.
 
 | target | required | measured | run |
 |---|---|---|---|
-| sample clock at SS 0.63 V 100 C | 833.3 ps | tile +111.8 ps setup, +3.8 ps hold (signoff). Top: -7.5 ps setup at SS, +7.4 ps hold at FF (flow's extraction after the ECO); chain's centre stage +25.2 ps at global route; sign-off not yet run (top-be-8: -47.4 and -14.1 ps) | tile of 184782a, top-be-11, top-be-13 |
+| sample clock at SS 0.63 V 100 C | 833.3 ps | tile +111.8 ps setup, +3.8 ps hold (signoff). Top: -6.0 ps setup at SS, +6.4 ps hold at FF (flow's extraction after the ECO, from -17.7 and -0.2 ps before it); chain's centre stage +25.2 ps at global route; sign-off not yet run (top-be-8: -47.4 and -14.1 ps) | tile of 184782a, top-be-11, top-be-13 |
 | throughput | 1 sum per cycle | 1.000 | bench `test=workload` |
 | partial sums in to out | at most 4 cycles | 3 | bench `test=limits` |
 | delay-word update to correlator input | at most 20 cycles | 19 | bench `test=refresh` |
@@ -63,13 +63,15 @@ change an output only inside the window that the specification leaves open
 Open (every sign-off and own-check miss stands in `signoff/pending` with its figure):
 - the top's sign-off, flat timing, scan shift, reset simulation on the
   netlists and IR sum have not been run on the current top; its own
-  extraction after the ECO shows setup -7.5 ps at SS on beam 0's
-  tracking-loop products, whose launch register is clocked 47 ps after its
-  capture register;
+  extraction after the ECO shows setup -6.0 ps at SS on three endpoints
+  (`u_regs.rdata_held[3]` and two of beam 0's tracking-loop products, whose
+  launch register was clocked 47 ps after its capture register at global
+  route);
 - `make signoff` has not been run from a clean checkout of this commit, and
   `make handoff` (`flow/handoff.mk`) has not been run at either level;
-- the top's tile clock pins spread from 321.3 to 356.5 ps at global route,
-  and tile 1's pin is over the plan's 330 ps;
+- the top's tile clock pins spread from 252.8 to 277.6 ps at SS after the
+  ECO (flow's extraction), 25 ps, where the clock-tree stage's delay cells
+  were meant to bring them level;
 - the layout picture of the top is still top-be-8's; the new picture script
   has drawn only the tile.
 Mutant survivors and what was tried against them are in `doc/verification.rst`.
