@@ -324,3 +324,13 @@ which top-be-8 first used as written with the tile's wires.
      - 0 router markers
      - 3,574.1
      - top-be-13.rst
+   * - top-be-13
+     - dbf_top
+     - GDS, signoff: slack open (extracted, signoff)
+     - -6.0
+     - -12.4
+     - +6.4
+     - 0
+     - 0 router markers, drc passes
+     - 3,575.7
+     - top-be-13.rst, signoff-top-3.rst
