@@ -16,7 +16,7 @@ at 4 threads, with its margins tightened so that the repair has work to do:
 a hold margin of 10 ps at fast, where the routed tile had 3.8 ps, and a setup
 margin of 120 ps at slow, where it had 111.8 ps. The first mechanics were tried
 on the platform's gcd example, routed by the stock flow in a scratch folder.
-The top itself has not been through the stage yet (see the end).
+The top ran through the stage last, on a scratch copy (below).
 
 The stage in order
 ------------------
@@ -199,14 +199,43 @@ The markers that a router session finds on the untouched database are cleared
 by the lifted rules. What remains is the first pass over the whole block, which
 took about 2.7 minutes here whether it had 70 nets to route or none.
 
+The top
+-------
+
+A copy of the top's grt.odb (09:55) was routed in a scratch folder with
+flow/route_top.tcl at 4 threads (1 h 8 min of detailed route, 0 markers), and
+the stage as committed ran on it in 23 min 46 s, again at 4 threads. Its
+flow/log_check.py passed. GRT-0703 and RSZ-0074 did not appear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - eco
+   * - slow setup WNS / TNS (ps)
+     - -4.8 / -9.0
+     - -3.5 / -3.9
+   * - fast hold WNS (ps)
+     - +8.5
+     - +10.2
+   * - cells
+     - 26,951
+     - 26,955
+
+The ECO added 4 cells and routed 11 nets again. The router needed 4 passes
+(39, 2, 1, 0 markers) and 1,345.9 s. Setup repair by cell swaps could not mend
+the register-port crossing (u_port_host.req_addr to u_regs.rdata_held under
+its set_max_delay): ``[WARNING RSZ-0062] Unable to repair all setup
+violations``. One earlier run of the stage stopped at once with a Tcl error
+("wrong # args" for foreach) while flow/eco.tcl was being edited. The same
+file then ran through.
+
 Not checked
 -----------
 
-- The top has not been through the stage: no routed top database existed while
-  this was written. GRT-0703 is therefore not reproduced, and the hour at
-  8 threads is not shown. The top's die is about 13 times the tile's area
-  (much of it under tile and SRAM macros), so one router pass there will take
-  several times the tile's.
+- The top ran at 4 threads only, on a scratch copy routed from one grt.odb.
+  The stage at 8 threads is not timed, and GRT-0703 is not reproduced.
 - The hold margin's share for the shift from the flow's extraction to
   sign-off's is a placeholder of 7 ps until that shift is measured on the top.
 - A large ECO with the rules lifted: the 2,220-cell run came before that fix.
