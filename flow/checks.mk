@@ -26,10 +26,10 @@ CHECK_LOG = 2>&1 | tee $(CHECKS)/$@.txt
 
 .PHONY: checks test-checks reset-xsim reset-xsim-rtl reset-xsim-synth reset-xsim-netlist \
 	scan-shift scan-shift-tile scan-shift-top design-shares design-shares-tile design-shares-top \
-	flat-timing flat-timing-slow flat-timing-fast ir-sum
+	flat-timing flat-timing-slow flat-timing-fast ir-sum timing-excerpt
 
 # quick checks first; the simulations take most of an hour
-checks: ir-sum flat-timing design-shares scan-shift reset-xsim
+checks: ir-sum timing-excerpt flat-timing design-shares scan-shift reset-xsim
 
 # cell models for Icarus
 # The kit ships Verilog for its RVT cells only, so they are renamed for the
@@ -112,6 +112,13 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 	CORNER=$* TILE_OUT=$(TILE_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) SDC=constraints/dbf_top.sdc \
 		LIB_FILES="$(LIB_FILES_$*)" $(FLAT_TIMING) $(QUIET_LIBERTY) $(CHECK_LOG)
 
+# per-corner timing of both levels in both modes, from what sign-off wrote
+timing-excerpt:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/timing_excerpt.py --out dbf_tile=$(TILE_SIGNOFF) --out dbf_top=$(TOP_SIGNOFF) \
+		> $(CHECKS)/timing_excerpt.rst || { cat $(CHECKS)/timing_excerpt.rst; exit 1; }
+	@head -14 $(CHECKS)/timing_excerpt.rst
+
 # tile and top IR drop together
 ir-sum:
 	@mkdir -p $(CHECKS)
@@ -155,9 +162,15 @@ test-checks: $(CELL_MODELS)
 	grep -q "^FAIL insertion delay" $(CASE_OUT)/flat_timing.txt
 	grep -q "^FAIL skew" $(CASE_OUT)/flat_timing.txt
 	grep -q "^PASS parasitics" $(CASE_OUT)/flat_timing.txt
+	grep -q "^FAIL read slack u_tile0 beam 0: 0 address" $(CASE_OUT)/flat_timing.txt
 	! CORNER=slow TILE_OUT=$(CASES)/flat_timing/missing TOP_OUT=$(CASES)/flat_timing/top SDC=$(CASES)/flat_timing/top.sdc \
 		LIB_FILES="$(WC_NLDM_LIB_FILES)" $(FLAT_TIMING) > $(CASE_OUT)/flat_timing_missing.txt 2>&1
 	grep -q "^FAIL inputs" $(CASE_OUT)/flat_timing_missing.txt
+
+	! $(PYTHON) scripts/timing_excerpt.py --out dbf_tile=$(CASES)/timing_excerpt > $(CASE_OUT)/timing_excerpt.txt 2>&1
+	grep -q "^FAIL .*sta.tsv:3: unparsed slack row" $(CASE_OUT)/timing_excerpt.txt
+	! $(PYTHON) scripts/timing_excerpt.py --out dbf_tile=$(CASES)/missing > $(CASE_OUT)/timing_excerpt_missing.txt 2>&1
+	grep -q "^FAIL .*missing/timing/func/SS is missing" $(CASE_OUT)/timing_excerpt_missing.txt
 
 	! $(PYTHON) scripts/ir_sum.py --tile $(CASES)/ir_sum/tile_report.json --top $(CASES)/ir_sum/top_report.json \
 		> $(CASE_OUT)/ir_sum.txt 2>&1

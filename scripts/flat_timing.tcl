@@ -116,6 +116,30 @@ foreach {check side} {setup max hold min} {
 }
 report_checks -path_delay min_max -format end -group_path_count 5
 
+# register-file read slack of each tile copy
+# The tile's own check times the read from its views alone. In the flat
+# design the eight copies differ by the arrival at their clock pins, so each
+# copy's read from the address registers to the read data registers is
+# timed here, with the derates of sign-off.
+foreach tile [lsort -dictionary [lmap cell $tiles {get_full_name $cell}]] {
+    foreach beam {0 1} {
+        set address [get_cells -quiet $tile/u_beam$beam.u_read_port.g_port*select*]
+        set data [get_cells -quiet $tile/u_beam$beam.u_read_port.digits_*]
+        set path {}
+        if {[llength $address] > 0 && [llength $data] > 0} {
+            set path [find_timing_paths -from $address -to $data -path_delay max -group_path_count 1]
+        }
+        if {[llength $path] == 0} {
+            check "read slack $tile beam $beam" 0 \
+                "[llength $address] address and [llength $data] data registers, no timed path between them"
+            continue
+        }
+        set slack [expr {[[lindex $path 0] slack] * 1e12}]
+        check "read slack $tile beam $beam" [expr {$slack >= 0}] [format "%.1f ps at %s, %d to %d registers" \
+            $slack $corner [llength $address] [llength $data]]
+    }
+}
+
 # insertion and skew to every register on clk
 # Both are taken without the 5% derate, as a clock tree report gives them.
 # Latch-based clock gates and the SRAM clock pins are left out, since the SRAMs
