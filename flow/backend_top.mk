@@ -61,6 +61,16 @@ export TOP_ECO_SETUP_MARGIN = 0
 # extracted nets on the tile. The rest covers the shift from the flow's
 # extraction to sign-off's, taken as 7 ps until it is measured on the top.
 export TOP_ECO_HOLD_MARGIN = 10
+# Useful skew on the registers that still miss setup after the swaps, up to
+# SKEW_MAX of them: delay cells tried on each register's clock pin, the target
+# setup slack at its endpoint, the setup slack left to the paths that it
+# launches, and the least gain in the worst of the three figures for a cell to
+# be kept (ps).
+export TOP_ECO_SKEW_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export TOP_ECO_SKEW_TARGET = 5
+export TOP_ECO_SKEW_MAX = 20
+export TOP_ECO_SKEW_LAUNCH_MARGIN = 10
+export TOP_ECO_SKEW_MIN_GAIN = 1
 
 # fill
 export TOP_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -71,7 +81,8 @@ SETTINGS_dbf_top_grt = TOP_LAYER_ADJUSTMENT TOP_CLOCK_LAYERS TOP_GRT_SETUP_MARGI
 	TOP_GRT_CAP_MARGIN DONT_USE_CELLS
 SETTINGS_dbf_top_routed =
 SETTINGS_dbf_top_eco = TOP_ECO_CLOCK_LAYERS TOP_ECO_LAYER_ADJUSTMENT TOP_ECO_SLEW_MARGIN TOP_ECO_CAP_MARGIN \
-	TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN DONT_USE_CELLS
+	TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SKEW_CELLS TOP_ECO_SKEW_TARGET TOP_ECO_SKEW_MAX \
+	TOP_ECO_SKEW_LAUNCH_MARGIN TOP_ECO_SKEW_MIN_GAIN DONT_USE_CELLS
 SETTINGS_dbf_top_final = TOP_FILL_CELLS
 
 RUN_TOP_STAGE = $(call STAGE_ENV,dbf_top) THREADS=$(THREADS_TOP_BACKEND) TYPICAL_LIB_FILES="$(TC_NLDM_LIB_FILES)" \

@@ -83,6 +83,117 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+# useful skew
+# Swaps cannot mend a setup miss on a path that is SLVT along its length and
+# whose capture register is clocked ahead of its launch register. At the top's
+# global route, with the on-chip variation derates, beam 0's
+# product_high_q[13] was clocked 71.5 ps before its launch register
+# in_n_q[6], and u_regs.rdata_held[3] 63.4 ps before common_reg[0][12].
+# Such a register gets a delay cell of its own on its clock pin, where the
+# paths that it launches and its hold at every corner leave room. Of the
+# cells tried, the one kept gives the largest worst of three figures: the
+# endpoint's setup slack, the setup slack of the paths from the register less
+# their margin, and the register's hold slack less its margin. The new and
+# changed nets are estimated from placement until the stage's extraction.
+proc to_ps {seconds} {
+    return [expr {$seconds * 1e12}]
+}
+proc worst_slack_of {args} {
+    set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        return 1e6
+    }
+    return [to_ps [[lindex $ends 0] slack]]
+}
+# Names hold brackets, which the timer's patterns read as classes, so the
+# register and its endpoint are passed as the timer's own objects.
+proc skew_figures {cell endpoint} {
+    set arrival [worst_slack_of -to $endpoint -path_delay max -scenes slow]
+    set launch [worst_slack_of -from $cell -path_delay max -scenes slow]
+    set hold [worst_slack_of -to $cell -path_delay min]
+    return [list $arrival $launch $hold]
+}
+proc skew_merit {figures} {
+    lassign $figures arrival launch hold
+    return [expr {min($arrival, $launch - [setting SKEW_LAUNCH_MARGIN], $hold - [setting HOLD_MARGIN])}]
+}
+proc estimate_nets {names} {
+    foreach name $names {
+        set net [get_nets -quiet $name]
+        if {[llength $net] != 1} {
+            utl::error FLW 168 "useful skew: no single net named $name"
+        }
+        est::estimate_parasitic_net $net
+    }
+}
+proc useful_skew {} {
+    set block [ord::get_db_block]
+    # -slack_max is in the libraries' unit, ps
+    set ends [find_timing_paths -path_delay max -scenes slow -slack_max [setting SKEW_TARGET] \
+        -group_path_count [setting SKEW_MAX] -endpoint_path_count 1 -sort_by_slack]
+    set registers {}
+    foreach end $ends {
+        set pin [[$end path] pin]
+        # The database keeps names with escaped brackets, so the timer's
+        # instance is mapped to it rather than looked up by name.
+        set name [get_full_name [$pin instance]]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [$inst isBlock] || [string match ICG* [[$inst getMaster] getName]]
+            || [$inst findITerm CLK] eq "NULL" || [dict exists $registers $name]} continue
+        dict set registers $name [list [$pin instance] $pin]
+    }
+    set_wire_rc -clock -layer M5
+    set kept 0
+    set index 0
+    dict for {name objects} $registers {
+        lassign $objects cell endpoint
+        set inst [sta::sta_to_db_inst $cell]
+        set clock_pin [$inst findITerm CLK]
+        set leaf [[$clock_pin getNet] getName]
+        set before [skew_figures $cell $endpoint]
+        set best_cell ""
+        set best_merit [skew_merit $before]
+        set best_figures $before
+        set buffer_name eco_skew_$index
+        incr index
+        set buffer [add_buffer $leaf [list [sta::find_pin $name/CLK]] [lindex [setting SKEW_CELLS] 0] \
+            [pin_location $clock_pin] $buffer_name]
+        set out [[output_net $buffer] getName]
+        foreach master [setting SKEW_CELLS] {
+            replace_cell [$buffer getName] $master
+            estimate_nets [list $leaf $out]
+            set figures [skew_figures $cell $endpoint]
+            set merit [skew_merit $figures]
+            if {$merit > $best_merit + [setting SKEW_MIN_GAIN]} {
+                set best_cell $master
+                set best_merit $merit
+                set best_figures $figures
+            }
+        }
+        if {$best_cell eq ""} {
+            foreach iterm [[$block findNet $out] getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    $iterm disconnect
+                    $iterm connect [$block findNet $leaf]
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy [$block findNet $out]
+            estimate_nets [list $leaf]
+            utl::info FLW 165 [format "Useful skew: none for %s (setup %.1f ps, launched paths %.1f ps, hold %.1f ps)" \
+                [get_full_name $endpoint] {*}$before]
+            continue
+        }
+        replace_cell [$buffer getName] $best_cell
+        estimate_nets [list $leaf $out]
+        incr kept
+        utl::info FLW 166 [format "Useful skew: %s on %s/CLK, setup %.1f to %.1f ps, launched paths %.1f to %.1f ps, hold %.1f to %.1f ps" \
+            $best_cell $name [lindex $before 0] [lindex $best_figures 0] [lindex $before 1] [lindex $best_figures 1] \
+            [lindex $before 2] [lindex $best_figures 2]]
+    }
+    utl::info FLW 167 "Useful skew: delay cells on $kept of [dict size $registers] registers"
+}
+
 # repair
 # On a routed design the resizer reroutes each net that it changes with the
 # incremental global router, which must be started first: without it,
@@ -99,6 +210,10 @@ elapsed repair_design
 # (RSZ-0074) though not on the same block before detailed routing.
 repair_timing -setup -setup_margin [setting SETUP_MARGIN] -repair_tns 100 -sequence vt_swap,sizeup,swap
 elapsed repair_timing_setup
+if {[info exists ::env(${prefix}SKEW_CELLS)] && [llength [setting SKEW_CELLS]] > 0} {
+    useful_skew
+    elapsed useful_skew
+}
 repair_timing -hold -hold_margin [setting HOLD_MARGIN] -setup_margin 0
 elapsed repair_timing_hold
 

@@ -34,6 +34,15 @@ foreach corner {slow fast} {
 foreach name [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
     set port [get_ports $name]
     if {[get_property $port direction] ni {input output}} continue
+    # A port held by case analysis has no timed path in either SDC, and the
+    # timer's slack property for it is no path's: the shift mode's scan_en
+    # read -608 ps in one session and INF in another from the same SDC. Its
+    # value is compared instead.
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+        lappend lines "$name case $value"
+        continue
+    }
     lappend lines "$name setup [get_property $port slack_max] hold [get_property $port slack_min]"
 }
 
