@@ -29,9 +29,9 @@ their ``+test=`` argument.
        the ``cfg_clk`` side returns from busy to idle, clears its acknowledge
        synchronizer and starts no request, and the held request is performed
        once the reset ends.
-     - bench ``resets`` (``rst_n`` at every ``clk`` offset over three
-       ``cfg_clk`` cycles after the acknowledge, read and write); the
-       crossings check on the netlist
+     - bench ``dr1`` (``rst_n`` at every ``clk`` offset over seven
+       ``cfg_clk`` cycles after the access, read and write); the crossings
+       check on the netlist
    * - DR-2
      - A steer write lands during a loop-triggered refresh after its channel
        was read. Ignored, the tile keeps a stale delay; queued, the last
@@ -50,14 +50,14 @@ their ``+test=`` argument.
      - Such registers take (load or reset) as their enable with the reset
        value on the data input. Register-file entries hold no reset.
      - four-state reset simulation on the synthesized and final netlists;
-       gated and ungated register counts from synthesis; ``equiv`` and
+       the clock-gate count that synthesis prints; ``equiv`` and
        ``gatesim``
    * - DR-4
      - With the loop stopped, weights written after the steer values trigger
        no refresh, so the node adds zero indefinitely.
      - serious
      - A write of any ``WEIGHT[.][b]`` is a change of beam ``b``.
-     - bench ``coefficients`` (weights written last; one weight changed in
+     - bench ``weights`` (weights written last; one weight changed in
        mid-traffic)
    * - DR-5
      - An upstream offset beyond the fine range keeps the error's sign, and
@@ -107,7 +107,7 @@ their ``+test=`` argument.
      - Every synchronizer is followed by two registers without reset, so the
        reset reaches the logic at a clock edge when it starts as well as when
        it ends; ``test_mode`` still bypasses it.
-     - bench ``resets`` (``dn_valid`` and ``dn_sum`` clear together); timing
+     - bench ``rst`` (``dn_valid`` and ``dn_sum`` clear together); timing
        of the reset nets as ordinary paths
    * - R2-2
      - A short ``rst_n`` pulse while ``cfg_ack`` is high and ``cfg_req`` held
@@ -117,7 +117,7 @@ their ``+test=`` argument.
      - The ``done`` state holds ``cfg_ack`` through ``rst_n`` until
        ``cfg_req`` falls, and no request is launched before the acknowledge
        has fallen.
-     - bench ``handshake``
+     - bench ``rst``
    * - R2-3
      - A change at edge 7 of a refresh restarted it at channel 0, so the last
        channel reached the correlator 25 cycles after the base update.
@@ -130,14 +130,15 @@ their ``+test=`` argument.
      - serious
      - Each tile draws the power of its own signed-off run at the workload's
        activity, at its M5 supply pins; a tile with no current fails.
-     - ``signoff`` ir at the top with the tile runs' power (not yet run)
+     - ``signoff`` ir at the top with the tile runs' power, run at every top
+       sign-off since top-be-7 (``runs/signoff-top-1.rst``)
    * - S-1
      - The weight stage's largest output is 16384, so its saturation can never
        act, and a test of it cannot exist.
      - note
      - The specification says so, and the RTL has no clipping logic in that
        stage; the result is the same bit for bit.
-     - bench ``saturation`` (largest weighted values, both signs)
+     - the tile bench's ``saturation`` (largest weighted values, both signs)
    * - S-2
      - After ``rst_n`` the delay lines and register files hold samples from
        before the reset, or unknown SRAM contents after power-up.
@@ -145,7 +146,7 @@ their ``+test=`` argument.
      - Samples taken before the top leaves reset count as zero in the delay
        lines; the node's output is unspecified for 48 cycles after
        ``dn_valid`` rises, while the register files refill.
-     - bench ``resets``; four-state reset simulation
+     - bench ``history`` and ``rst``; four-state reset simulation
    * - S-3
      - A ``COMMON`` write moves the delay line's read point between the two
        samples of a word, so for a few cycles no sample sequence is exact.
@@ -173,5 +174,5 @@ their ``+test=`` argument.
        legalization, so the total stage, the centre add and the centre
        registers stand together, and global-route repair works to a 25 ps
        setup margin. No RTL change.
-     - top-be-11 at global route: worst chain endpoint +25.2 ps at SS
+     - top-be-11 at global route, worst chain endpoint +25.2 ps at SS
        (``runs/top-centre-stage.rst``); sign-off of the routed top

@@ -4,13 +4,13 @@ Integration notes
 ``dbf_top`` is one hard block of 374.11 x 187.06 um. It holds eight copies of
 the hard tile ``dbf_tile`` (72.90 um square) and ten SRAMs, and it takes
 eight channel samples per cycle of a 1.2 GHz clock and passes two beams'
-partial sums on to the next node chip. This note says what the chip around
-it must provide, how the block's views were made and checked, and where they
-fall short. Ports and registers are specified in ``interface.rst``.
+partial sums on to the next node chip. Ports and registers are specified in
+``interface.rst``.
 
 Figures below name the run that made them. The runs are recorded in
 ``runs/``. The latest routed top is top-be-8, built on the tile of route-3
-and signed off as OPEN in signoff-top-8 and again in make-signoff-1.
+and signed off as OPEN in the sign-off of top-be-8
+(``runs/signoff-top-2.rst``) and again in make-signoff-1.
 
 Pins
 ----
@@ -145,12 +145,12 @@ they stand in ``[power]`` of ``signoff/dbf_top.toml``. Each net has 99 points:
 * four more at y = 94.44 um over the SRAM stacks, at x = 168.08, 178.08,
   188.08 and 198.08 um (VDD) and 2 um further west (VSS).
 
-With these points the top's static drop was 1.817% in signoff-top-8 and the
-tile's 0.189%, 2.005% on VDD and 1.784% on VSS in all (IR sum of
-make-signoff-1), against the specification's 3% per rail. The top's figure
-counts 4 mW per 256x32 and 6 mW per 256x64 SRAM, which are the
-specification's estimates, so it is an estimate too. Fewer or farther feed
-points raise the drop at the SRAM stacks first.
+With these points the top's static drop was 1.817% in the sign-off of top-be-8
+(``runs/signoff-top-2.rst``) and the tile's 0.189%, 2.005% on VDD and 1.784%
+on VSS in all (IR sum of make-signoff-1), against the specification's 3% per
+rail. The top's figure counts 4 mW per 256x32 and 6 mW per 256x64 SRAM, which
+are the specification's estimates, so it is an estimate too. Fewer or farther
+feed points raise the drop at the SRAM stacks first.
 
 Resets
 ------
@@ -227,13 +227,13 @@ Node chips in a chain
 
 Up to 16 node chips form a chain. Each chip's ``dn_sum`` and ``dn_valid``
 drive the next chip's ``up_sum`` and ``up_valid``, from the east edge of one
-block to the west edge of the next, so the chips are placed east to west in
-sample order. The first chip holds ``up_valid`` low, which makes its
-upstream sum zero whatever ``up_sum`` carries. Its tracking loops see no
-upstream sum and count only while ``up_valid`` is high, so they never update.
-The last chip's ``dn_sum`` carries the array's two beams. Each node adds three
-cycles from ``up_sum`` to ``dn_sum``, and ``dn_valid`` stays high while the
-node runs, whatever ``up_valid`` does.
+block to the west edge of the next, so each chip sits west of the chip that it
+feeds and the chain runs from west to east. The first chip holds ``up_valid``
+low, which makes its upstream sum zero whatever ``up_sum`` carries. Its
+tracking loops see no upstream sum and count only while ``up_valid`` is high,
+so they never update. The last chip's ``dn_sum`` carries the array's two
+beams. Each node adds three cycles from ``up_sum`` to ``dn_sum``, and
+``dn_valid`` stays high while the node runs, whatever ``up_valid`` does.
 
 The link is a single-cycle path on ``clk`` from the east registers of one
 block to the west registers of the next. On budgets alone it does not close
@@ -256,7 +256,8 @@ Known limits
   change of every gate and a new sign-off of both levels.
 * The block is not signed off. The top's setup (-47.4 ps at SS), hold
   (-14.1 ps at FF), four slews over the limit and the flat SS skew
-  (103.2 ps) are open in signoff-top-8 and make-signoff-1, and stand in
+  (103.2 ps) are open in the sign-off of top-be-8
+  (``runs/signoff-top-2.rst``) and in make-signoff-1, and stand in
   ``signoff/pending``.
 * The platform has no layout for its SRAMs, so the ten SRAMs are empty cells
   in the top's GDS. Their LEF, the fakeram Liberty and the project's own
@@ -332,8 +333,9 @@ budgets count from with the sign-off command's ``sdc.tcl`` while the written
 ones name them (``-reference_pin``) and need nothing but a timer. They also
 set the clocks propagated. The reasons for every exception are in the source
 SDCs in ``constraints/``. Read back alone in a new session, each written SDC
-must give the same worst and total slack at slow and fast and the same slack
-at every port as its source, or make removes it.
+must give the same worst and total slack at slow and fast as its source, the
+same slack at every timed port, and the same constant at every port that case
+analysis holds (``scan_en`` and ``test_mode``), or make removes it.
 
 The SS and FF views of the top rest on the SRAMs' typical-only Liberty and on
 the tile's views, and are estimates. So is everything at TT, a corner that

@@ -1,10 +1,11 @@
 Sivakasi-DBF interface
 ======================
 
-This document gives everything that is seen at the ports and registers of
-``dbf_top`` and ``dbf_tile``, in enough detail to verify the block from it.
-The data path and its exact timing are in the plan (``plan.rst``), which this
-document relies on for the formulas of the delayed and weighted samples.
+``dbf_top`` takes eight channel samples in every ``clk`` cycle on its south
+edge and passes two beams' partial sums from its west edge to its east edge.
+A register port on ``cfg_clk`` at the north edge configures it. Each channel
+is served by one copy of ``dbf_tile``. The data path and its exact timing,
+with the formulas of the delayed and weighted samples, are in ``plan.rst``.
 
 Top-level ports
 ---------------
@@ -134,8 +135,9 @@ per-channel bus occupies bits ``[8c+7:8c]``.
 Chains 0 to 3 run on ``clk`` through the tiles in the order ``u_tile0`` to
 ``u_tile7`` (tile chain ``k`` of one tile feeds tile chain ``k`` of the next),
 chains 4 and 5 hold the top's own ``clk`` registers and chain 6 its
-``cfg_clk`` registers. In the RTL the scan outputs are tied low; the chains
-are stitched after placement.
+``cfg_clk`` registers. In the RTL the scan outputs are tied low. The flow
+stitches the chains after global placement and orders the top's own chains
+along its clock tree once it is built.
 
 Tile ports
 ----------

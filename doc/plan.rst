@@ -66,8 +66,8 @@ stage cannot: its largest magnitude is ``2 x 512 x 512 / 2^5 = 16384``, so the
 ``SAT`` in its formula never acts and the RTL has no clipping logic there.
 
 The interpolator has ``TAPS = 5`` taps. The requirements allow 3 to 5, and
-trial synthesis (``runs/``) put every length below the tile's estimate of
-27,000 cells, so the longest was taken.
+trial synthesis (``runs/trial-synthesis.rst``) put every length below the
+tile's estimate of 27,000 cells, so the longest was taken.
 
 Delay
 -----
@@ -77,11 +77,11 @@ Channel ``c`` and beam ``b`` have a total delay of
 
 ``fine[c][b] = clamp(STEER[c][b] + BASE[b], 0, FINE_MAX)``
 
-and ``FINE_MAX = (32 - TAPS) x 256 - 1`` (7167 for four taps). The upper 5 bits
-of ``fine`` are the register-file read offset ``o`` and its lower 8 bits are
-the phase ``p`` that addresses the beam's tap table. With the largest offset,
-``31 - TAPS``, the oldest tap reads the sample of age 30, which leaves one of
-the 32 entries spare for the write that shares the read's edge.
+and ``FINE_MAX = (32 - TAPS) x 256 - 1`` (6911 for the five taps used). The
+upper 5 bits of ``fine`` are the register-file read offset ``o`` and its lower
+8 bits are the phase ``p`` that addresses the beam's tap table. With the
+largest offset, ``31 - TAPS``, the oldest tap reads the sample of age 30, which
+leaves one of the 32 entries spare for the write that shares the read's edge.
 
 Exact timing
 ------------
@@ -134,9 +134,9 @@ A ``TAP_WRITE[b]`` takes the table at its access edge and the engine skips
 that read. After a change at edge ``W`` every channel is read at one of the
 edges ``W + 1`` to ``W + 8``, with the values that stand after ``W``, so no
 change can hold off another channel's update. The pointer is zero after
-``rst_n`` and returns to zero only then, so which channel is read first after a change depends on
-the refreshes before it; the outputs do not, once every channel has been
-reloaded. The first set loaded after
+``rst_n`` and returns to zero only then, so which channel is read first after
+a change depends on the refreshes before it. The outputs do not, once every
+channel has been reloaded. The first set loaded after
 ``rst_n`` is all zero in every tile (taps, offset and weight), so the node adds
 nothing until the host has written weights and taps.
 
@@ -277,12 +277,14 @@ Scan and clock gating
 
 Every register except the reset synchronizers is a scan register. Chains never
 mix clock domains and never end on a synchronizer's first stage. Each tile has
-four chains on ``clk``; the top has two of its own on ``clk`` and one on
-``cfg_clk``, and passes the tiles' chains through in series. Chains are
-stitched by location after global placement. Clock gates are the kit's
-integrated clock-gating cells, inserted by synthesis on every register group
-with a common enable, with ``test_mode`` on their test enable. In ``shift``
-mode ``test_mode`` and ``scan_en`` are held high.
+four chains on ``clk``. The top has two of its own on ``clk`` and one on
+``cfg_clk``, and passes the tiles' chains through in series. The tile's chains
+are stitched by location after global placement. The top's own chains are
+stitched the same way and then ordered along the clock tree once it is built,
+each keeping its registers, to avoid hold misses between far branches. Clock
+gates are the kit's integrated clock-gating cells, inserted by synthesis on
+every register group with a common enable, with ``test_mode`` on their test
+enable. In ``shift`` mode ``test_mode`` and ``scan_en`` are held high.
 
 Clocking
 --------
@@ -298,23 +300,27 @@ balance. The SRAM clock pins may lead the registers, which gives the macros'
 register port.
 
 The top's tree is built in three parts. The trunk is two BUFx24, one where it
-reaches the spine and one at the root. The tiles hang on their own branch,
-a BUFx24 between the two tile pairs of each half of the die and a BUFx24 at
-each tile pin, so that every tile pin sees the same three stages from the
-root. The tree builder makes the register tree from the root and every gated
-clock, and BUFx4 stages ahead of it delay the top's registers until they meet
-the tiles' registers (the tile pin's arrival plus the tile's own insertion
-from its timing view). Each SRAM gets a BUFx4 from the register-tree net
-whose arrival comes closest to a 40 ps lead on the registers. The
-leads reached are in the run records, since the choice is coarse. Clock nets are
-routed on M4 to M7. Held to M6 and M7 alone, their double-spaced nets could
-not be routed without overflow, and on M2 and M3 the trunk was 90 ps late.
+reaches the spine and one at the root. The tiles hang on their own branch. Each
+half of the die has one BUFx24 on the spine, between its two tile pairs, that
+drives its four tile pins, and a tile pin that arrives early gets a delay cell
+of its own. The tree builder makes the register tree from the root and every
+gated clock. The top's registers are held within a 40 ps window below the
+latest of them, and delay cells ahead of the register tree bring them to where
+the tiles' registers (the tile pin's arrival plus the tile's own insertion from
+its timing view) sit in the middle of that window. A leaf net whose registers
+are clocked more than the window ahead of the latest one gets a BUFx4. Each
+SRAM gets a BUFx4 from the register-tree net whose arrival comes closest to a
+40 ps lead on the registers. The leads reached are in the run records, since
+the choice is coarse. Clock nets are routed on M4 to M7. Held to M6 and M7
+alone, their double-spaced nets could not be routed without overflow, and on M2
+and M3 the trunk was 90 ps late.
 
 Floorplan
 ---------
 
 Tile. The tile is square at 58% starting utilization, with about 3,500 um2 of
-cells, which gives a side near 78 um. It is routed on M1 to M5 with its supply
+cells, which gives a side near 78 um. At RTL freeze the floorplan had set it at
+72.900 um (``runs/rtl-freeze.rst``). It is routed on M1 to M5 with its supply
 pins on M5. All signal pins and the clock pin are on one edge, the spine side,
 with the clock in the middle. The register file runs as a column down the
 middle of the tile, beam 0's read muxes, interpolator and weight lie on one
@@ -341,18 +347,25 @@ Top. The top is a 2:1 rectangle built around the tile side ``T``:
    * - other channels between tiles
      - at most 10 um
 
-The width is ``4T + V + 3 x 10`` and the height ``2T + S``; a 2:1 outline with
-``T = 78`` um, ``V = 55`` um and ``S = 32`` um gives about 397 x 188 um, which
-the first floorplan adjusts. Every SRAM signal pin is on one 42 um edge on M4
-and its supplies are horizontal M4 rails, so the SRAMs stay upright (R0 or MY).
-The stacks stand back to back with their pins facing east or west into
-channels of about 5 um that open onto the spine, and M5 straps over each stack
-cross its M4 rails. A stack of four is 168 um tall and crosses the spine, so
-the spine's halves are joined over the stacks on M5 to M7. Samples come in on
-the south edge under the centre column, partial sums enter the spine at the
-west edge and leave at the east edge, and the register port and scan pins are
-on the north edge above the centre column. Top signals use M1 to M7 and cross
-the tiles on M6 and M7 only; M8 and M9 carry power.
+The width is ``4T + V + 3 x 10`` and the height ``2T + S``. A 2:1 outline with
+``T = 78`` um, ``V = 55`` um and ``S = 32`` um gives about 397 x 188 um. The
+floorplan derives the outline from the tile's side, and at RTL freeze it was
+374.112 x 187.056 um (``runs/rtl-freeze.rst``). Every SRAM signal pin is on one
+42 um edge on M4 and its supplies are horizontal M4 rails, so the SRAMs stay
+upright (R0 or MY). The stacks stand back to back with their pins facing east
+or west into channels of about 5 um that open onto the spine, and M5 straps
+over each stack cross its M4 rails. Each delay-line stack is split at the
+spine, its halves against the core's south and north edges, and the two tap
+tables stand on either side of the same gap. This leaves a passage from y 86.30
+to 100.46 um through all three stacks (top-be-9,
+``runs/top-centre-stage.rst``). The chain, the adder tree's last stage and
+their repeaters cross the column there, and global placement holds the
+``node_sum`` and ``centre_sum`` registers in the passage, so that their adders
+settle between them. Samples come in on the south edge under the centre column,
+partial sums enter the spine at the west edge and leave at the east edge, and
+the register port and scan pins are on the north edge above the centre column.
+Top signals use M1 to M7 and cross the tiles on M6 and M7 only. M8 and M9 carry
+power.
 
 Power grid and IR drop
 ----------------------
@@ -366,7 +379,7 @@ little while the top carries all the current from its feeds. Macro power
 counts 4 mW per 256x32 and 6 mW per 256x64 SRAM. The top is fed at points
 along its M9 straps at most 40 um apart, with points over the SRAM stacks. In
 the top's analysis each tile draws the power of its own signed-off run at the
-workload's activity, applied at its M5 supply pins; a tile with no current
+workload's activity, applied at its M5 supply pins. A tile with no current
 fails that analysis.
 
 Timing

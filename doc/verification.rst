@@ -11,8 +11,7 @@ issues. The testbench also replays vector files that the model writes
 Testbench runs
 --------------
 
-Each run is a ``+test=`` argument of ``tb/dbf_top_tb.sv``. All twelve take
-about 22 s together under Verilator.
+Each run is a ``+test=`` argument of ``tb/dbf_top_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +141,83 @@ that mode, and the run now checks ``cfg_ack`` alone there. The tile's routed
 netlist passes too (sign-off of route-2, ``runs/signoff-tile-1.rst``, and of
 route-3, ``runs/signoff-tile-2.rst``), and so does the top's routed netlist
 (sign-off of top-be-7, ``runs/signoff-top-1.rst``).
+
+The project's own checks
+------------------------
+
+Beside the ``signoff`` command, the flow has checks of its own on the
+netlists and on what sign-off wrote for each level (``flow/checks.mk``).
+``make checks`` runs them all, and ``make signoff`` runs them after both
+levels' sign-off, whatever its verdict. Two more checks belong to the hand-off
+views (``flow/handoff.mk``). Each check must fail, with its reason named, on a
+bad case committed in ``tests/cases/`` and, for most of them, on a missing
+input. ``make test-checks`` runs these cases in CI.
+``make test-handoff-check`` needs the tile's hand-off files and is not part
+of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 40 28
+
+   * - check
+     - make target
+     - what it judges
+     - failing cases
+   * - reset simulation
+     - ``reset-xsim`` (``-rtl``, ``-synth``, ``-netlist``)
+     - Four-state simulation of the top with its tiles from power-up, on the
+       RTL, the synthesized netlists and the final netlists. After each reset
+       no sample of ``dn_valid``, ``cfg_ack`` or ``scan_out`` may be unknown,
+       and every register access must complete.
+     - An RTL top whose ``dn_valid`` is gated on its enable alone, and a
+       missing source (``test-checks``)
+   * - scan shift
+     - ``scan-shift`` (``-tile``, ``-top``)
+     - Every chain is traced through the netlist from ``scan_in`` to
+       ``scan_out`` (through the tile netlists at the top) and a random
+       pattern is shifted through it. The pattern must come out after exactly
+       the chain's length. The tile must have four chains and the top seven.
+     - A tile with one chain whose register has no clock and one cut after
+       its first register, and a missing netlist (``test-checks``)
+   * - shares
+     - ``design-shares`` (``-tile``, ``-top``)
+     - The SLVT share of cells and the hold-buffer share of cell area against
+       the limits in ``plan.rst``, and the tile's register-file read slack
+       for each beam at SS.
+     - A tile with too many SLVT cells and hold buffers and no register
+       file, and a missing database (``test-checks``)
+   * - flat timing
+     - ``flat-timing`` (``-slow``, ``-fast``)
+     - Both levels timed flat at one corner from sign-off's netlists and
+       extracted SPEF. Every driven net must have parasitics, and setup,
+       hold, each tile copy's register-file read slack, and the insertion
+       delay and skew to every register on ``clk`` are judged against the
+       specification.
+     - A tile with six delay cells in its clock path under a top register
+       on the raw clock, and a missing tile output (``test-checks``)
+   * - timing excerpt
+     - ``timing-excerpt``
+     - Setup and hold of both levels in both modes at every corner, from
+       sign-off's reports. A missing mode, corner or file, or a row that does
+       not parse, fails the check.
+     - A slack row without a number, and a missing sign-off folder
+       (``test-checks``)
+   * - IR sum
+     - ``ir-sum``
+     - The tile's and the top's static drop added for each rail, against the
+       specification's 3%.
+     - A pair of reports whose VDD sum is over the limit, and a missing top
+       report (``test-checks``)
+   * - view check
+     - ``handoff`` (``checks/compare_CORNER.txt``)
+     - Each Liberty view against its routed level at its corner, port by
+       port, as described in ``integration.rst``.
+     - The tile's SS view against its FF timing, and a missing view
+       (``test-handoff-check``)
+   * - SDC read-back
+     - ``handoff`` (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``)
+     - Each written SDC, read back alone, must give its source's worst and
+       total slack at slow and fast, the same slack at every timed port and
+       the same constant at every port held by case analysis.
+     - The tile's shift SDC under the functional name
+       (``test-handoff-check``)

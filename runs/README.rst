@@ -8,8 +8,11 @@ indicative. Before global routing, overflow is the placer's routability
 estimate. The signed-off row of the tile gives signoff's own figures
 (setup_slack_ns and hold_slack_ns over every mode and corner). top-be-3 used
 the placed tile's abstract, whose clock has no insertion delay, and top-be-4
-the tile's clock-tree views; top-be-5 and later the routed tile's (route-3),
-which top-be-8 first used as written with the tile's wires.
+the tile's clock-tree views. top-be-5 to top-be-8 used the routed tile's
+views (route-3), which top-be-8 first used as written with the tile's wires.
+top-be-9 used those of the tile's global route, and top-be-10 on those of the
+routed tile again. The ECO trials were timed on the flow's extraction of their
+routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +76,7 @@ which top-be-8 first used as written with the tile's wires.
      - none
      - not run
      - 2,803.8
-     - trial-synthesis.rst
+     - trial-synthesis.rst, rtl-freeze.rst
    * - top-1
      - dbf_top
      - placed
@@ -93,7 +96,7 @@ which top-be-8 first used as written with the tile's wires.
      - none
      - not run
      - 3,000.0
-     - top-3.rst
+     - top-3.rst, rtl-freeze.rst
    * - top-3
      - dbf_top
      - placed
@@ -314,6 +317,47 @@ which top-be-8 first used as written with the tile's wires.
      - not run
      - 3,625.0
      - top-centre-stage.rst
+   * - tile ECO trial 1
+     - dbf_tile
+     - ECO on a copy of the routed tile, hold 10 ps, spacing rules kept
+     - +112.1
+     - 0
+     - +7.3
+     -
+     - 0 router markers after 6 passes
+     -
+     - eco-stage.rst
+   * - tile ECO trial 2
+     - dbf_tile
+     - ECO as committed (hold 10 ps, setup 120 ps, spacing rules lifted)
+     - +124.2
+     - 0
+     - +7.3
+     -
+     - 0 router markers after 4 passes
+     -
+     - eco-stage.rst
+   * - tile ECO trial 3
+     - dbf_tile
+     - ECO with hold 30 ps, spacing rules kept, stopped after 10 route passes
+     -
+     -
+     -
+     -
+     - 905 router markers
+     -
+     - eco-stage.rst
+   * - top ECO trial
+     - dbf_top
+     - ECO on a scratch copy routed from a global route that the record does
+       not name
+     - -3.5
+     - -3.9
+     - +10.2
+     -
+     - 0 router markers
+     -
+     - eco-stage.rst
    * - top-be-13
      - dbf_top
      - ECO on the routed top (flow's extraction)

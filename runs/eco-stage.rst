@@ -2,7 +2,7 @@ ECO stage on the routed database
 ================================
 
 The top's back end now runs an ECO between detailed routing and fill
-(``make eco-top``, and so ``make`` and ``make signoff``): flow/eco.tcl reads
+(``make eco-top``, and so ``make gds-top`` and ``make signoff``): flow/eco.tcl reads
 build/dbf_top/routed.odb, repairs slew, capacitance, setup and hold on the
 routed database's own extraction, legalizes the new and resized cells only,
 routes the changed nets again and writes eco.odb, from which the final stage
@@ -26,16 +26,25 @@ The stage in order
    fast separately. The timing read so equals the routed stage's own report
    (slow setup +111.8 ps, fast hold +3.8 ps on the tile).
 2. ``global_route -start_incremental``, then repair_design with the slew and
-   capacitance margins, repair_timing -setup with cell swaps only, and
-   repair_timing -hold.
-3. Every cell that kept its master and place is LOCKED around
+   capacitance margins and repair_timing -setup with cell swaps only.
+3. Useful skew, on the top only (``TOP_ECO_SKEW_*`` in flow/backend_top.mk).
+   Up to 20 registers that still have less than 5 ps of setup slack at slow
+   get a delay cell on their clock pin, where their hold and the paths that
+   they launch leave room. Each cell of ``TOP_ECO_SKEW_CELLS`` is tried, and
+   the one kept gives the largest worst of three figures: the endpoint's
+   setup slack, the launched paths' setup slack less 10 ps, and the
+   register's hold slack less the hold margin. A cell that gains less than
+   1 ps is taken out again. This step was added to flow/eco.tcl after the
+   runs in this record, so none of them had it.
+4. repair_timing -hold.
+5. Every cell that kept its master and place is LOCKED around
    detailed_placement and set PLACED again after it.
-4. The wire of every net whose pins were added, removed or moved (new cells,
+6. The wire of every net whose pins were added, removed or moved (new cells,
    resized or moved cells, changed connections) is destroyed, then
    ``global_route -end_incremental``.
-5. The tree's double-spacing rules are lifted from the nets that keep their
+7. The tree's double-spacing rules are lifted from the nets that keep their
    wires, detailed_route runs, and the rules are put back.
-6. The stage is saved, extracted again and reported with report_stage (two
+8. The stage is saved, extracted again and reported with report_stage (two
    SPEF reads) and the level's clock report.
 
 Extraction in the ECO session
@@ -205,7 +214,11 @@ The top
 A copy of the top's grt.odb (09:55) was routed in a scratch folder with
 flow/route_top.tcl at 4 threads (1 h 8 min of detailed route, 0 markers), and
 the stage as committed ran on it in 23 min 46 s, again at 4 threads. Its
-flow/log_check.py passed. GRT-0703 and RSZ-0074 did not appear.
+flow/log_check.py passed. GRT-0703 and RSZ-0074 did not appear. This record
+does not name the run whose global route that was. Its 26,951 cells match none
+of top-be-9 to top-be-11 at global route (``runs/top-centre-stage.rst``), and
+its figures differ from those of top-be-13, which was routed from top-be-11's
+global route.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +250,14 @@ Not checked
 - The top ran at 4 threads only, on a scratch copy routed from one grt.odb.
   The stage at 8 threads is not timed, and GRT-0703 is not reproduced.
 - The hold margin's share for the shift from the flow's extraction to
-  sign-off's is a placeholder of 7 ps until that shift is measured on the top.
+  sign-off's was set at 7 ps before that shift was measured on the top. Since
+  then top-be-13 read the same hold, +6.4 ps at FF, on the flow's extraction
+  and in sign-off (``runs/top-be-13.rst``, ``runs/signoff-top-3.rst``), and
+  the same setup, -6.0 ps at SS.
 - A large ECO with the rules lifted: the 2,220-cell run came before that fix.
 - DRT-1231 (a pin without an access point) did not occur in any run, and the
   stage has no recovery for it.
-- Sign-off (DRC, LVS, timing) has not been run on an ECO database.
+- Sign-off has been run on one ECO database, top-be-13's
+  (``runs/signoff-top-3.rst``), and not on the trials in this record.
+- The useful skew step has not been run on the top.
 - Only the functional mode is repaired, as in the rest of the flow.

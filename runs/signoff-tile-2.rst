@@ -43,7 +43,7 @@ and the row was removed before this run.
 
 The project's own tile checks (shares, read slack, scan shift) were first run
 on route-2's netlist (``runs/signoff-tile-1.rst``). On this run's output
-(``make scan-shift-tile design-shares-tile``, session of 2026-12-21 evening)
+(``make scan-shift-tile design-shares-tile`` on the same build)
 they pass again: scan shift through the four chains (505 and 506 flops),
 SLVT 18.6% of 20,022 cells, hold buffers 654 (47.7 um2, 1.62% of the cell
 area), register-file read slack +229.3 ps (beam 0) and +253.6 ps (beam 1) at

@@ -33,7 +33,7 @@ signoff-top-3 (23:35 to 00:05, ``--out build/signoff/dbf_top-3``)
     The record check compared 21 figures with ``runs/signoff.csv`` and passed.
 
 Misses of the routed top (signoff-top-1, the same in 2 and 3)
-------------------------------------------------------------
+-------------------------------------------------------------
 
 electrical
     one pin over the slew limit, in both modes and at every corner:
@@ -140,7 +140,7 @@ reset simulation (``make reset-xsim-netlist``)
     RESET XSIM PASS on the top's final netlist with the tile's in every copy:
     no unknown sample of ``dn_valid``, ``cfg_ack`` or ``scan_out`` after each
     reset, no failed register access (22:58 to 23:35). The same passes on
-    the RTL and on both synthesized netlists (run in this session too).
+    the RTL and on both synthesized netlists (run on the same build).
 
 Not done
 --------

@@ -23,7 +23,7 @@ dbf_top,bench_steady_end_ns,17050
 dbf_top,bench_steady_start_ns,15882
 dbf_top,bench_sums_per_cycle,1
 dbf_top,bench_up_to_dn_cycles,3
-dbf_top,cell_area_um2,3575.74
+dbf_top,cell_area_um2,3576.0
 dbf_top,core_area_um2,68692.1
 dbf_top,die_area_um2,69979.9
 dbf_top,excepted_endpoints,6211
@@ -32,7 +32,7 @@ dbf_top,hold_slack_ns,0.006369
 dbf_top,max_delays_ns,12.5
 dbf_top,period_ns,0.833333
 dbf_top,power_mw,188.309
-dbf_top,setup_slack_ns,-0.006004
+dbf_top,setup_slack_ns,0.001869
 dbf_top,synth_cells,19432
 dbf_top,timed_endpoints,18310
 dbf_top,wire_length_um,309727
