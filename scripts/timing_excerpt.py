@@ -18,6 +18,10 @@ import re
 import sys
 
 CORNERS = ("SS", "TT", "FF")
+SIDES = {
+    "max": ("setup", "recovery", "output setup", "gating setup"),
+    "min": ("hold", "removal", "output hold", "gating hold"),
+}
 
 
 class ExcerptError(Exception):
@@ -37,14 +41,13 @@ def read_tsv(path):
                 raise ExcerptError(f"{path}:{number}: unparsed worst row: {line}")
             worst[fields[1]] = float(fields[2]) * 1000.0
         elif fields[0] == "slack":
-            # slack SIDE CHECK FLAG VALUE ENDPOINT STARTPOINT; CHECK is "setup",
-            # "hold", "output setup" or "output hold"
-            if len(fields) < 6:
+            # slack SIDE CHECK FLAG VALUE ENDPOINT STARTPOINT. The late side
+            # (setup, recovery, output setup) counts as setup and the early
+            # side as hold.
+            if len(fields) < 6 or fields[1] not in SIDES or fields[2] not in SIDES[fields[1]]:
                 raise ExcerptError(f"{path}:{number}: unparsed slack row: {line}")
-            check = fields[2].split()[-1]
+            check = "setup" if fields[1] == "max" else "hold"
             value = fields[4]
-            if check not in endpoints:
-                raise ExcerptError(f"{path}:{number}: unparsed slack row: {line}")
             try:
                 endpoints[check].append(float(value) * 1000.0)
             except ValueError:
@@ -59,7 +62,7 @@ def read_tsv(path):
 
 PATH_START = re.compile(r"^Startpoint: (\S+)")
 PATH_END = re.compile(r"^Endpoint: (\S+)")
-PATH_GROUP = re.compile(r"^Path Group: (\S+)")
+PATH_GROUP = re.compile(r"^Path Group: (.+?)\s*$")
 PATH_SLACK = re.compile(r"^\s+(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
 
 
