@@ -109,15 +109,16 @@ foreach line $table {
     }
     set side [dict get {setup max hold min} $check]
     set view_slack [slack_in_view $port $direction $side $routed_slack $routed_arrival]
+    # A port timed only under a path exception (the resets' set_max_delay)
+    # has no arc in the view, which carries no exceptions.
+    if {$kind eq "exception"} {
+        say "NOTE $name $check is timed under a path exception, not compared: routed $routed_slack ps, view $view_slack"
+        continue
+    }
     if {$routed_slack eq "none" || $view_slack eq "none"} {
         if {$routed_slack ne $view_slack} {
             lappend other_side "$name $check (routed $routed_slack, view $view_slack)"
         }
-        continue
-    }
-    if {$kind eq "exception"} {
-        say [format "NOTE %s %s is timed under a path exception, not compared: routed %.1f ps, view %.1f ps" \
-            $name $check $routed_slack $view_slack]
         continue
     }
     if {$kind ne "plain"} {

@@ -31,19 +31,32 @@ foreach corner {slow fast} {
             [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
     }
 }
+# The timer's slack property of a port with no timed path is no path's: the
+# tile's scan_en under case analysis read -608 ps in one session and INF in
+# another from the same SDC, and so did the top's unread cfg_wdata bits. Each
+# port's slack is therefore that of its worst path, and a port that case
+# analysis holds is compared by its value.
+proc port_slack {port direction side} {
+    if {$direction eq "input"} {
+        set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    } else {
+        set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    }
+    if {[llength $ends] == 0} {
+        return none
+    }
+    return [format %.3f [expr {[[lindex $ends 0] slack] * 1e12}]]
+}
 foreach name [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
     set port [get_ports $name]
-    if {[get_property $port direction] ni {input output}} continue
-    # A port held by case analysis has no timed path in either SDC, and the
-    # timer's slack property for it is no path's: the shift mode's scan_en
-    # read -608 ps in one session and INF in another from the same SDC. Its
-    # value is compared instead.
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} continue
     set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
     if {$value in {0 1}} {
         lappend lines "$name case $value"
         continue
     }
-    lappend lines "$name setup [get_property $port slack_max] hold [get_property $port slack_min]"
+    lappend lines "$name setup [port_slack $port $direction max] hold [port_slack $port $direction min]"
 }
 
 if {$::env(HANDOFF_STEP) eq "write"} {

@@ -2,6 +2,12 @@
 
 source flow/handoff_session.tcl
 
+# write_timing_model adds the SDC's output load to the load that it sweeps,
+# which made the top's output arcs 22 to 28 ps late at 10 fF. The next level
+# gives the real load. A load set after the SPEF is read is timed wrongly, so
+# it comes first.
+set_load 0 [all_outputs]
+
 # parasitics
 # The kit's extraction rules hold one process corner, so the SPEF of every
 # corner comes out alike. The timer has no wires until the SPEF is read back.

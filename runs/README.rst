@@ -378,3 +378,23 @@ routed databases.
      - 0 router markers, drc passes
      - 3,575.7
      - top-be-13.rst, signoff-top-3.rst
+   * - top-be-14
+     - dbf_top
+     - ECO with useful skew on the routed top (flow's extraction)
+     - +1.9
+     - 0.0
+     - +6.4
+     - 0
+     - 0 router markers
+     - 3,574.3
+     - top-be-14.rst
+   * - top-be-14
+     - dbf_top
+     - GDS, signoff in the development build: slack passes
+     - +1.9
+     - 0.0
+     - +6.4
+     - 0
+     - 0 router markers, drc passes
+     - 3,576.0
+     - top-be-14.rst
