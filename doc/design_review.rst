@@ -175,4 +175,5 @@ their ``+test=`` argument.
        registers stand together, and global-route repair works to a 25 ps
        setup margin. No RTL change.
      - top-be-11 at global route, worst chain endpoint +25.2 ps at SS
-       (``runs/top-centre-stage.rst``); sign-off of the routed top
+       (``runs/top-centre-stage.rst``). In the release run's sign-off no
+       chain endpoint misses (``runs/release-1.0.rst``).

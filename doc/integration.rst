@@ -7,10 +7,10 @@ eight channel samples per cycle of a 1.2 GHz clock and passes two beams'
 partial sums on to the next node chip. Ports and registers are specified in
 ``interface.rst``.
 
-Figures below name the run that made them. The runs are recorded in
-``runs/``. The latest routed top is top-be-8, built on the tile of route-3
-and signed off as OPEN in the sign-off of top-be-8
-(``runs/signoff-top-2.rst``) and again in make-signoff-1.
+Figures below come from the release run of release 1.0
+(``runs/release-1.0.rst``), one ``make signoff`` from a clean checkout, which
+signed off both levels. Other runs are named where they are used, and all are
+recorded in ``runs/``.
 
 Pins
 ----
@@ -50,11 +50,11 @@ Clocks
 ``clk`` must reach the pin at the south-west corner. From there the block's
 own tree carries it to every register, so the chip sees the block's insertion
 delay on every path that enters or leaves it. Timed flat over both levels
-(``make flat-timing`` on make-signoff-1, top-be-8 with route-3's tile), the
-latest register is reached 500.8 ps after the pin at SS and 351.4 ps after it
-at FF, with a skew of 103.2 ps at SS and 85.2 ps at FF. The specification
-allows 595 ps of insertion and 100 ps of skew, so the SS skew is a miss that
-stands in ``signoff/pending``.
+(``make flat-timing``), the latest register is reached 473.0 ps after the pin
+at SS and 311.2 ps after it at FF, with a skew of 58.0 ps at SS and 43.1 ps at
+FF, against the specification's 595 ps and 100 ps. The tiles' clock pins are
+reached between 252.8 and 277.6 ps at SS (the flow's extraction of top-be-13,
+whose tree the release run shares).
 
 The views model that insertion as clock-tree arcs on their clock pins
 (``min_clock_tree_path`` and ``max_clock_tree_path``). A timer counts them
@@ -145,10 +145,9 @@ they stand in ``[power]`` of ``signoff/dbf_top.toml``. Each net has 99 points:
 * four more at y = 94.44 um over the SRAM stacks, at x = 168.08, 178.08,
   188.08 and 198.08 um (VDD) and 2 um further west (VSS).
 
-With these points the top's static drop was 1.817% in the sign-off of top-be-8
-(``runs/signoff-top-2.rst``) and the tile's 0.189%, 2.005% on VDD and 1.784%
-on VSS in all (IR sum of make-signoff-1), against the specification's 3% per
-rail. The top's figure counts 4 mW per 256x32 and 6 mW per 256x64 SRAM, which
+With these points the top's static drop was 1.860% on VDD and 1.900% on
+VSS and the tile's 0.189% and 0.192%, 2.049% and 2.092% in all
+(``make ir-sum``), against the specification's 3% per rail. The top's figure counts 4 mW per 256x32 and 6 mW per 256x64 SRAM, which
 are the specification's estimates, so it is an estimate too. Fewer or farther
 feed points raise the drop at the SRAM stacks first.
 
@@ -217,8 +216,8 @@ high, and captures with ``scan_en`` low and ``test_mode`` still high.
      - the register port's ``cfg_clk`` side
      - 76
 
-The register counts are those of the scan-shift check on top-be-8's netlist
-(``make scan-shift``, recorded in make-signoff-1). The kit's scan register has
+The register counts are those of the scan-shift check on the signed-off
+netlists (``make scan-shift``). The kit's scan register has
 only an inverted output, so the data inverts at every such register along a
 chain. The reset synchronizers are not scanned.
 
@@ -254,11 +253,15 @@ Known limits
   loads, so the gates' enable logic is not exercised by scan test and its
   faults are not covered. Moving the test enable to ``scan_en`` would need a
   change of every gate and a new sign-off of both levels.
-* The block is not signed off. The top's setup (-47.4 ps at SS), hold
-  (-14.1 ps at FF), four slews over the limit and the flat SS skew
-  (103.2 ps) are open in the sign-off of top-be-8
-  (``runs/signoff-top-2.rst``) and in make-signoff-1, and stand in
-  ``signoff/pending``.
+* The margins are thin. Setup at SS is +1.9 ps on the readback register
+  ``u_regs.rdata_held[8]``, and flat hold at FF is +0.8 ps on a scan input
+  inside ``u_tile0`` and ``u_tile4``. Three registers are clocked late on
+  purpose by the ECO stage's useful skew (``eco_skew*`` buffers on
+  ``product_high_q[13]`` and ``[11]`` of beam 0's loop and on
+  ``rdata_held[3]``), so a chip-level ECO must not balance them away.
+* The resets are timed at the block by ``set_max_delay`` through their
+  synchronizers, which the Liberty views do not carry. The chip must give
+  ``rst_n`` and ``cfg_rst_n`` their own constraint.
 * The platform has no layout for its SRAMs, so the ten SRAMs are empty cells
   in the top's GDS. Their LEF, the fakeram Liberty and the project's own
   simulation models are all there is.

@@ -65,8 +65,8 @@ sign-off configuration.
 Coverage and mutants
 --------------------
 
-From ``signoff run --only lock,design,bench,coverage,mutants`` on the working
-tree of 2026-12-22, with the benches above: 100% of lines (472) and branches
+From the sign-off runs of both levels in the release run
+(``runs/release-1.0.rst``), with the benches above: 100% of lines (472) and branches
 (212) at the top and 100% of lines (76) and branches (40) at the tile. Mutants
 caught at the top: 30 of 30 drawn over all modules and 17 of 20 in control
 logic, one more proved equivalent by the check itself. At the tile: 30 of 30
@@ -140,7 +140,8 @@ The specification defines only the resets, ``dn_valid`` and the handshake in
 that mode, and the run now checks ``cfg_ack`` alone there. The tile's routed
 netlist passes too (sign-off of route-2, ``runs/signoff-tile-1.rst``, and of
 route-3, ``runs/signoff-tile-2.rst``), and so does the top's routed netlist
-(sign-off of top-be-7, ``runs/signoff-top-1.rst``).
+(sign-off of top-be-7, ``runs/signoff-top-1.rst``, and of the release run,
+``runs/release-1.0.rst``).
 
 The project's own checks
 ------------------------

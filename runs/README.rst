@@ -398,3 +398,13 @@ routed databases.
      - 0 router markers, drc passes
      - 3,576.0
      - top-be-14.rst
+   * - release-1.0
+     - both
+     - make signoff from a clean checkout of be850bb: SIGNOFF PASS at both levels
+     - +1.9
+     - 0.0
+     - +6.4
+     - 0
+     - 0 router markers, drc passes
+     - 3,576.0
+     - release-1.0.rst

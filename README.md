@@ -10,73 +10,65 @@ steers the beam's base delay to the upstream sum. It is hardened on ASAP7 in
 two levels: eight copies of the channel tile `dbf_tile` and the top `dbf_top`
 with ten SRAMs.
 
-![dbf_tile after routing, cells shaded by unit (build of commit 184782a)](doc/images/dbf_tile.png)
+![dbf_top after routing in the release run, cells shaded by unit, with the eight tiles and the ten SRAMs outlined (the SRAMs have no layout)](doc/images/dbf_top_small.png)
 
-![dbf_top after routing (top-be-8), M5 to M7, with the tiles' GDS merged; the SRAMs have no layout](doc/images/dbf_top.png)
-
-The design is not signed off. The tile is (SIGNOFF PASS); the top is not yet.
+Release 1.0 is commit `be850bb`. One `make signoff` from a clean checkout of
+that commit (`runs/release-1.0.rst`) gave SIGNOFF PASS at `dbf_tile` and at
+`dbf_top`. Of the project's own checks, the IR sum, flat timing at SS and FF,
+the shares and the tile's scan shift had passed when this was written, and the
+top's scan shift, the reset simulations and the hand-off views were still
+running.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/README.rst`. The tile was rebuilt
-from the flow of commit `184782a` (its routed and final reports now read the
-extracted SPEF back) and gave SIGNOFF PASS, 28 passed, with the same figures
-as route-3. The top was rebuilt with a passage through the centre column and
-its centre stage held in it (top-be-11, `runs/top-centre-stage.rst`), routed
-with no marker and taken through the new ECO stage (top-be-13). Its sign-off
-leaves only slack open (setup -6.0 ps at SS on three endpoints). Flat
-timing and hand-off views have not been run on it yet
-(`runs/signoff-top-3.rst`).
+Every figure below comes from that run unless its row names another.
 
-| target | required | measured | run |
-|---|---|---|---|
-| sample clock at SS 0.63 V 100 C | 833.3 ps | tile +111.8 ps setup, +3.8 ps hold (signoff). Top: -6.0 ps setup at SS on 3 endpoints, hold met (signoff; flow's extraction +6.4 ps at FF after the ECO); chain's centre stage +25.2 ps at global route | tile of 184782a, top-be-11, top-be-13 |
-| throughput | 1 sum per cycle | 1.000 | bench `test=workload` |
-| partial sums in to out | at most 4 cycles | 3 | bench `test=limits` |
-| delay-word update to correlator input | at most 20 cycles | 19 | bench `test=refresh` |
-| register-file read | 1 cycle | 1 (exact tile latency checked) | bench, all runs |
-| tile size | about 27,000 cells | 20,022 placed (20,438 synthesized) | tile of 184782a |
-| top size | about 16,000 cells | 26,392 after the ECO (19,432 synthesized) | top-be-11 |
-| SLVT share | at most 35% | tile 18.6%, top 6.1% (after the ECO) | tile of 184782a, top-be-13 |
-| tile outline | 72.900 um square (5,314.5 um2) | 72.90 um, 5,314.4 um2 | tile of 184782a |
-| top outline | 374.112 x 187.056 um | 374.11 x 187.06 um | top-be-11 |
-| insertion delay, skew | 595 ps, 100 ps through the hierarchy | flat timing not yet run on the current top (top-be-8: 500.8 ps and 103.2 ps at SS); top's own registers 501.8 to 557.5 ps at global route | top-be-11 |
-| hold buffers | under 8% of tile area | 1.62% | tile of 184782a |
-| register-file read slack | not negative | +229.3 ps (beam 0), +253.6 ps (beam 1), extracted | tile of 184782a |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.19%, top 1.86% (VDD) and 1.90% (VSS) in its sign-off; the sum not yet run | tile of 184782a, top-be-13 |
-| RTL coverage | 90% lines and branches | 100%, 100% | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | top 30 and 17, tile 30 and 16; five survivors proved equivalent outside the signoff check (`tests/formal/`) | signoff mutants |
-| gate-level simulation | every run passes | passes in both levels' sign-off runs | signoff gatesim |
+| target | required | measured |
+|---|---|---|
+| sample clock at SS 0.63 V 100 C | 833.3 ps | tile setup +111.8 ps at SS, hold +3.8 ps at FF; top setup +1.9 ps at SS, hold +6.4 ps at FF; flat (both levels' netlists) setup +1.9 ps at SS, hold +0.8 ps at FF |
+| throughput | 1 sum per cycle | 1.000 (bench `test=workload`) |
+| partial sums in to out | at most 4 cycles | 3 (bench `test=limits`) |
+| delay-word update to correlator input | at most 20 cycles | 19 (bench `test=refresh`) |
+| register-file read | 1 cycle | 1 (exact tile latency checked in every bench run) |
+| tile size | about 27,000 cells | 20,022 after routing (20,438 synthesized) |
+| top size | about 16,000 cells | 26,395 after the ECO (19,432 synthesized) |
+| SLVT share | at most 35% | tile 18.6%, top 6.1% |
+| tile outline | 72.900 um square (5,314.5 um2) | 72.90 um, 5,314.4 um2 |
+| top outline | 374.112 x 187.056 um | 374.11 x 187.06 um, 69,980 um2 |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | 473.0 ps and 58.0 ps at SS, 311.2 ps and 43.1 ps at FF (flat) |
+| hold buffers | under 8% of tile area | 1.62% |
+| register-file read slack | not negative | +229.3 ps (beam 0) and +253.6 ps (beam 1) at SS in each of the eight copies (flat) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.19%, top 1.860% (VDD) and 1.900% (VSS), 2.049% and 2.092% in all |
+| RTL coverage | 90% lines and branches | 100% and 100% at both levels |
+| mutants caught | 26 of 30, 14 of 20 in control | top 30 and 17, tile 30 and 16; the seven survivors are settled by formal proofs (`tests/formal/`) |
+| gate-level simulation | every run passes | passes at both levels, on the synthesized and the routed netlists |
+
+The per-corner timing of both levels in both modes, each tile copy's read
+slack and the hand-off views' checks are in `runs/release-1.0.rst`.
 
 ## What is closed and what is open
 
 Closed: the specification and review table (`doc/`), the bit-exact model
-(`model/`), the full-size RTL (frozen, `runs/rtl-freeze.rst`), the
-self-checking testbench (twelve runs, plus a tile bench), coverage in CI,
-and the tile from RTL to GDS with SIGNOFF PASS, its own checks passing on its
-netlist (scan shift through four chains, shares, read slack, reset
-simulation on RTL). The top's centre stage now meets its 25 ps at global
-route. The ECO stage (`flow/eco.tcl`, `runs/eco-stage.rst`) is part of the
-flow. Of the seven surviving mutants, five are proved equivalent and two
-change an output only inside the window that the specification leaves open
-(`tests/formal/`, run outside CI with `python3 tests/formal/run.py`).
+(`model/`), the RTL (frozen, `runs/rtl-freeze.rst`), the self-checking
+testbench (twelve runs at the top, plus a tile bench), and both levels from
+RTL to GDS with SIGNOFF PASS in one clean run, with flat timing at SS and FF,
+the SLVT and hold-buffer shares, register-file read slack and the IR sum
+passing on the signed-off netlists.
 
-Open (every sign-off and own-check miss stands in `signoff/pending` with its figure):
-- the top's sign-off (top-be-13) leaves slack open: setup -6.0 ps at SS on
-  three endpoints, the same figure as the flow's extraction after the ECO;
-  electrical limits, hold, DRC, LVS and IR drop pass. Flat timing, scan shift, the
-  netlists' reset simulation and the IR sum have not yet been run on it. The
-  three endpoints are `u_regs.rdata_held[3]` and two of beam 0's
-  tracking-loop products, whose launch register was clocked 47 ps after its
-  capture register at global route;
-- `make signoff` has not been run from a clean checkout of this commit, and
-  `make handoff` (`flow/handoff.mk`) has not been run at either level;
-- the top's tile clock pins spread from 252.8 to 277.6 ps at SS after the
-  ECO (flow's extraction), 25 ps, where the clock-tree stage's delay cells
-  were meant to bring them level;
-- the layout picture of the top is still top-be-8's; the new picture script
-  has drawn only the tile.
-Mutant survivors and what was tried against them are in `doc/verification.rst`.
+Open, and known limits:
+- The margins are thin. Setup at SS is +1.9 ps on the readback register
+  `u_regs.rdata_held[8]`, whose multiplexer is a chain of about twenty levels,
+  and flat hold at FF is +0.8 ps on a scan input inside two tiles, where the
+  tile alone reads +3.8 ps.
+- The SRAMs' Liberty is typical-only, so every figure of the top that passes
+  through an SRAM, its views and its IR drop are estimates.
+- `test_mode` holds every clock gate open, so scan test does not exercise the
+  gates' enable logic.
+- The tile clock pins spread over 25 ps at SS after the ECO (top-be-13 and
+  top-be-14), where the clock-tree stage's delay cells were meant to bring
+  them level.
+
+Mutant survivors and what settles them are in `doc/verification.rst`.
 
 ## Using it
 
@@ -86,26 +78,27 @@ Verilog, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model tests, function sign-off of both levels, the tile through placement, early sign-off of both levels, floorplan rules |
+| `make ci` | the landing checks: model tests, function sign-off of both levels, the tile through placement, early sign-off of both levels, floorplan rules, the own checks on their bad cases |
 | `make place-tile`, `make place-top` | synthesis and the placement stages of one level |
 | `make views-tile` | the tile's LEF and Liberty for the top, from its final database (`TILE_VIEW_SOURCE=placed` or `cts` for earlier stages) |
 | `make gds-tile`, `make gds-top` | a level through clock tree, routing and fill to GDS |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on each, the project's own checks (`make checks`), then the hand-off views (`make handoff`) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under `build/handoff/`, each view checked |
 | `make eco-top` | the top's ECO stage on its routed database |
 | `make test-model` | the model's own tests |
 | `signoff run signoff/dbf_top.toml` | sign-off of one level (`dbf_tile` alike) |
 
-`build/` holds every result; a stage reruns when the content of its inputs
-changes.
+Every result is written under `build/`. A stage runs again when the content
+of its inputs changes.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, verification, review table |
 | `rtl/`, `sim/` | RTL, one module per file; the SRAM simulation models |
 | `model/` | bit-exact reference model |
-| `tb/`, `tests/` | testbenches, model tests, generated vectors |
+| `tb/`, `tests/` | testbenches, model tests, generated vectors, the checks' bad cases, formal proofs of mutant survivors |
 | `constraints/`, `flow/` | SDC by level and mode; synthesis settings and the flow's stages |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
