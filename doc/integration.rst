@@ -276,7 +276,8 @@ Known limits
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels under
+In the release run every view below was built and passed its check
+(``runs/release-1.0.rst``). ``make handoff`` writes the views of both levels under
 ``build/handoff/dbf_tile/`` and ``build/handoff/dbf_top/`` from each level's
 final database (``build/LEVEL/final.odb``, ``final.def``, ``final.v`` and
 ``final.gds``). ``make signoff`` builds them too, after the checks, from what

@@ -124,9 +124,31 @@ dbf_top    FF      hold   cfg_clk     +16.2    ``scan_in[6]`` to ``u_port_host.r
 
 Register names are shortened here by their ``$_DFF...`` suffixes.
 
-Still running
--------------
+The run ended at 21:18:54 with ``make signoff: exit 0``, 3 hours 18 minutes
+after it started.
 
-The top's scan shift, the three reset simulations and ``make handoff`` were
-still running when this record was first written (20:30). The tile's scan
-shift and both levels' shares had passed.
+Scan shift, reset simulation and hand-off
+-----------------------------------------
+
+==========================  ==================================================
+check                       result
+==========================  ==================================================
+shares                      PASS, tile SLVT 18.6%, hold buffers 1.62%; top
+                            SLVT 6.1%
+scan shift, tile            PASS, four chains of 505 and 506 registers
+scan shift, top             PASS, seven chains: 4,040 and 4,048 registers
+                            through the tiles, 1,736 in each of the top's
+                            two, 76 on ``cfg_clk``
+reset simulation            RESET XSIM PASS on the RTL, the synthesized and
+                            the routed netlists
+hand-off views              every file of both levels built; VIEW CHECK PASS
+                            at SS, TT and FF for both levels; every SDC of
+                            both modes reads back with all its figures
+==========================  ==================================================
+
+The largest difference between a Liberty view and its routed level was
++1.04 ps at the top (``cfg_rdata[1]``, output setup at SS) and +0.5 ps at the
+tile, against the check's 2 ps. The output hold side is reported only, since
+each view's clock-to-output arc is the latest arrival (up to +106.6 ps at the
+top's ``cfg_rdata[10]``). ``rst_n`` and ``cfg_rst_n`` are timed at the top
+only under ``set_max_delay`` and are noted, not compared.

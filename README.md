@@ -14,10 +14,8 @@ with ten SRAMs.
 
 Release 1.0 is commit `be850bb`. One `make signoff` from a clean checkout of
 that commit (`runs/release-1.0.rst`) gave SIGNOFF PASS at `dbf_tile` and at
-`dbf_top`. Of the project's own checks, the IR sum, flat timing at SS and FF,
-the shares and the tile's scan shift had passed when this was written, and the
-top's scan shift, the reset simulations and the hand-off views were still
-running.
+`dbf_top`, and every one of the project's own checks passed. The design is
+signed off.
 
 ## Targets and results
 
@@ -51,9 +49,13 @@ slack and the hand-off views' checks are in `runs/release-1.0.rst`.
 Closed: the specification and review table (`doc/`), the bit-exact model
 (`model/`), the RTL (frozen, `runs/rtl-freeze.rst`), the self-checking
 testbench (twelve runs at the top, plus a tile bench), and both levels from
-RTL to GDS with SIGNOFF PASS in one clean run, with flat timing at SS and FF,
-the SLVT and hold-buffer shares, register-file read slack and the IR sum
-passing on the signed-off netlists.
+RTL to GDS with SIGNOFF PASS in one clean run. The project's own checks pass
+on the signed-off netlists: flat timing at SS and FF, scan shift through every
+chain of both levels, the four-state reset simulation on RTL and both
+netlists, the SLVT and hold-buffer shares, register-file read slack and the IR
+sum. `make handoff` builds every view of both levels, and each Liberty view
+agrees with its routed level within 2 ps on the inputs and on output setup at
+every port (`doc/integration.rst`).
 
 Open, and known limits:
 - The margins are thin. Setup at SS is +1.9 ps on the readback register
