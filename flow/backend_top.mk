@@ -57,9 +57,10 @@ export TOP_ECO_CAP_MARGIN = 10
 # Setup is repaired by cell swaps, which leave the wires as they are: on the
 # tile the repaired 124.2 ps held unchanged after routing (runs/eco-stage.rst).
 export TOP_ECO_SETUP_MARGIN = 0
-# Hold buffers lost 2.8 ps from their placement estimate to the routed and
-# extracted nets on the tile. The rest covers the shift from the flow's
-# extraction to sign-off's, taken as 7 ps until it is measured on the top.
+# The ECO's new nets are timed on placement estimates until they are routed.
+# Hold repaired to 10 ps read +6.4 ps at FF once routed and extracted
+# (top-be-13, top-be-14), and sign-off read the flow's own hold in both runs,
+# so the margin covers the estimate alone.
 export TOP_ECO_HOLD_MARGIN = 10
 # Useful skew on the registers that still miss setup after the swaps, up to
 # SKEW_MAX of them: delay cells tried on each register's clock pin, the target

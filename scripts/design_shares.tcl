@@ -2,18 +2,10 @@
 
 set level $::env(LEVEL)
 set database $::env(DATABASE)
-set failures {}
-
-proc check {rule passed detail} {
-    puts "[expr {$passed ? "PASS" : "FAIL"}] $rule: $detail"
-    if {!$passed} {
-        lappend ::failures $rule
-    }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc finish {} {
-    puts "DESIGN SHARES [expr {[llength $::failures] ? "FAIL" : "PASS"}] $::level"
-    exit [expr {[llength $::failures] > 0}]
+    finish_checks "DESIGN SHARES" $::level
 }
 
 set inputs [list $database]
@@ -108,20 +100,5 @@ if {[info exists ::env(SPEF)]} {
     set parasitics "placement parasitics"
 }
 append parasitics [expr {$clock_tree_built ? " and propagated clocks" : " and ideal clocks"}]
-foreach beam {0 1} {
-    set address [get_cells -quiet u_beam$beam.u_read_port.g_port*select*]
-    set data [get_cells -quiet u_beam$beam.u_read_port.digits_*]
-    set path {}
-    if {[llength $address] > 0 && [llength $data] > 0} {
-        set path [find_timing_paths -from $address -to $data -path_delay max -group_path_count 1]
-    }
-    if {[llength $path] == 0} {
-        check "read slack beam $beam" 0 \
-            "[llength $address] address and [llength $data] data registers, no timed path between them"
-        continue
-    }
-    set slack [expr {[[lindex $path 0] slack] * 1e12}]
-    check "read slack beam $beam" [expr {$slack >= 0}] [format "%.1f ps at SS with %s, %d to %d registers" \
-        $slack $parasitics [llength $address] [llength $data]]
-}
+check_read_slack "" "at SS with $parasitics"
 finish

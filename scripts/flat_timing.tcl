@@ -4,18 +4,10 @@ set corner $::env(CORNER)
 set extraction [dict get {slow SS fast FF} $corner]
 set tile_out $::env(TILE_OUT)
 set top_out $::env(TOP_OUT)
-set failures {}
-
-proc check {rule passed detail} {
-    puts "[expr {$passed ? "PASS" : "FAIL"}] $rule: $detail"
-    if {!$passed} {
-        lappend ::failures $rule
-    }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc finish {} {
-    puts "FLAT TIMING [expr {[llength $::failures] ? "FAIL" : "PASS"}] $::corner"
-    exit [expr {[llength $::failures] > 0}]
+    finish_checks "FLAT TIMING" $::corner
 }
 
 # inputs
@@ -122,22 +114,7 @@ report_checks -path_delay min_max -format end -group_path_count 5
 # copy's read from the address registers to the read data registers is
 # timed here, with the derates of sign-off.
 foreach tile [lsort -dictionary [lmap cell $tiles {get_full_name $cell}]] {
-    foreach beam {0 1} {
-        set address [get_cells -quiet $tile/u_beam$beam.u_read_port.g_port*select*]
-        set data [get_cells -quiet $tile/u_beam$beam.u_read_port.digits_*]
-        set path {}
-        if {[llength $address] > 0 && [llength $data] > 0} {
-            set path [find_timing_paths -from $address -to $data -path_delay max -group_path_count 1]
-        }
-        if {[llength $path] == 0} {
-            check "read slack $tile beam $beam" 0 \
-                "[llength $address] address and [llength $data] data registers, no timed path between them"
-            continue
-        }
-        set slack [expr {[[lindex $path 0] slack] * 1e12}]
-        check "read slack $tile beam $beam" [expr {$slack >= 0}] [format "%.1f ps at %s, %d to %d registers" \
-            $slack $corner [llength $address] [llength $data]]
-    }
+    check_read_slack $tile "at $corner"
 }
 
 # insertion and skew to every register on clk
