@@ -227,18 +227,27 @@ include flow/layout.mk
 
 include flow/checks.mk
 
+# short resets with test_mode high
+include flow/test_mode_reset.mk
+
 # hand-off views for chip integration
 include flow/handoff.mk
 
+# release 1.1, the ECO on release 1.0's databases
+include flow/eco.mk
+include flow/capture.mk
+
 # sign-off
-# Every level from its RTL to GDS, signoff on each, then the project's own
-# checks on what signoff wrote and the hand-off views. A level that fails
-# stops neither the other level nor the checks and views, and is not built
-# again for the views; the target fails if anything did. Two jobs let the
-# top's synthesis run beside the tile's back end, and the tile's sign-off
-# beside the top's back end.
+# Every level from its RTL to GDS and then the ECO of each, signoff on all
+# four, then the project's own checks on what signoff wrote and the hand-off
+# views of both releases. A level that fails stops neither the other levels
+# nor the checks and views, and is not built again for the views; the target
+# fails if anything did. Four jobs let the top's synthesis run beside the
+# tile's back end, the tile's sign-off and ECO beside the top's back end, and
+# the top's ECO beside its release sign-off. The checks and views of both
+# releases then run side by side.
 SIGNOFF_CORES ?= 8
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-levels signoff-tile signoff-top
 
 signoff-tile: build/dbf_tile/final.gds
@@ -247,11 +256,14 @@ signoff-tile: build/dbf_tile/final.gds
 signoff-top: build/dbf_top/final.gds build/dbf_tile/final.gds views-tile
 	signoff run signoff/dbf_top.toml -j $(SIGNOFF_CORES) --out build/signoff/dbf_top
 
-signoff-levels: signoff-tile signoff-top
+signoff-levels: signoff-tile signoff-top signoff-tile-eco signoff-top-eco
+
+.PHONY: handoff-release
+handoff-release:
+	$(MAKE) -k handoff $(HANDOFF_FROM_BUILT)
 
 signoff:
 	@rc=0; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-levels || rc=1; \
-	$(MAKE) -k checks || rc=1; \
-	$(MAKE) -k handoff $(HANDOFF_FROM_BUILT) || rc=1; \
+	$(MAKE) -k -j5 checks checks-eco test-eco-checks handoff-release handoff-eco || rc=1; \
 	echo "make signoff: exit $$rc"; exit $$rc

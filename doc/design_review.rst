@@ -5,10 +5,11 @@ The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and worked concrete cases through it. A
 second review of the plan followed with four more cases (R2-1 to R2-4), and
 writing the specification turned up a few more (S-1 to S-4), and closing the
-top's layout one more (P-1). Each row gives the
-failing case as it stood in the plan, the fix now in ``plan.rst`` and
-``interface.rst``, and the test or run that covers it. Bench runs are named by
-their ``+test=`` argument.
+top's layout one more (P-1). Release 1.0 went out with one finding open
+(DR-11), which release 1.1 closes, and the work on release 1.1 found one more
+(DR-12). Each row gives the failing case as it stood in the plan, the fix now
+in ``plan.rst`` and ``interface.rst``, and the test or run that covers it.
+Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +178,40 @@ their ``+test=`` argument.
      - top-be-11 at global route, worst chain endpoint +25.2 ps at SS
        (``runs/top-centre-stage.rst``). In the release run's sign-off no
        chain endpoint misses (``runs/release-1.0.rst``).
+   * - DR-11
+     - The test enable (SE) of every clock gate is driven by ``test_mode``, so
+       in a capture cycle every gate is open, every gated register loads and
+       scan test never observes the enable logic behind the gates. Shift
+       works, and no target is missed.
+     - minor
+     - Release 1.1 moves every gate's SE to the nearest branch of the
+       ``scan_en`` buffer tree, a metal-only ECO on release 1.0's routed
+       databases at both levels (``flow/eco_scan_enable.tcl``). The synthesis
+       script's connection is patched in ``eco/`` for the reference netlist.
+       Release 1.0 lists the finding as a known limit.
+     - the ECO's sign-off at both levels, with its ``[frozen]`` table and
+       goals of no cell added, removed, moved or resized
+       (``runs/eco-tile-1.rst``, ``runs/eco-top-1.rst``); ``make
+       gate-test-enable`` and ``make scan-capture``, both seen to fail on
+       release 1.0; bench ``test_mode`` with sums and register values
+       checked on the ECO's top
+   * - DR-12
+     - With ``test_mode`` high a ``rst_n`` pulse that a ``clk`` edge catches
+       but no ``cfg_clk`` edge, from about two ``clk`` periods before an
+       access's launch edge ``C`` to about one before edge ``C + 4``, resets
+       the ``clk`` side (``armed`` and ``ack_level`` clear), which then waits
+       for the request to drop. The ``cfg_clk`` side never sees the reset and
+       waits for an acknowledge, so ``cfg_ack`` never rises. On the RTL 13 of
+       162 pulse trials fail, all of this class, and the class fails alike on
+       release 1.0's netlists and with the gates on ``scan_en``. With
+       ``test_mode`` low all 162 pass.
+     - minor
+     - The specification requires a reset in ``test_mode`` to span a rising
+       edge of each clock that it resets. The logic stays as it is, because
+       the mode serves scan test, where the state is loaded through the
+       chains.
+     - ``make test-mode-reset`` (every other pulse class, on the RTL with
+       ``test_mode`` high and low, on a mutant that must fail and on the
+       netlists of both releases). ``make test-mode-reset-hazard`` runs
+       every pulse class, fails on the ``clk``-only pulses and stays listed
+       in ``signoff/pending``.

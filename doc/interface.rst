@@ -117,14 +117,14 @@ per-channel bus occupies bits ``[8c+7:8c]``.
      - 1
      - static
      - north
-     - scan test only: bypasses the reset synchronizers and opens every clock
-       gate (see Resets)
+     - scan test only: bypasses the reset synchronizers (see Resets)
    * - ``scan_en``
      - in
      - 1
      - static
      - north
-     - scan shift enable
+     - scan shift: selects the scan input of every scan register and holds
+       every clock gate open
    * - ``scan_in``, ``scan_out``
      - in, out
      - 7 each
@@ -185,10 +185,15 @@ register and every output comes straight from one.
      - out
      - 2 x 16 each
      - weighted sample of beam ``b``, Q3.12
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - in
-     - 1 each
-     - as at the top
+     - 1
+     - not read (the tile has no reset synchronizer); kept so that the pins
+       and the top's netlist stay as they were
+   * - ``scan_en``
+     - in
+     - 1
+     - as at the top, for the tile's scan registers and clock gates
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4 each
@@ -405,13 +410,30 @@ asserted in the last two ``cfg_clk`` cycles before ``cfg_ack`` rises cannot
 stop it. The acknowledged access then counts as finished, with correct read
 data, and a write is undone by the reset like any other register write.
 
-With ``test_mode`` high the synchronizers pass each reset straight through:
-``dn_valid`` is low and ``dn_sum`` zero from the second ``clk`` edge after
-``rst_n`` falls, ``dn_valid`` rises after edge ``R + 3``, and the ``cfg_clk``
-side sees either reset at its next edge. Every clock gate is open, so
-registers with an enable load in every cycle. Only the resets, ``dn_valid``
-and the handshake keep their function; sums and register values are not
-defined in this mode, which is meant for scan test.
+With ``test_mode`` high the synchronizers pass each reset straight through,
+so a domain sees a reset only at those rising edges of its own clock that fall
+inside the pulse. For a ``rst_n`` pulse that spans a ``clk`` edge, ``dn_valid``
+is low and ``dn_sum`` zero from the second ``clk`` edge after ``rst_n`` falls,
+and ``dn_valid`` rises after edge ``R + 3``. The ``cfg_clk`` side sees either
+reset at the first ``cfg_clk`` edge inside it, and a pulse that spans no
+``cfg_clk`` edge does not reach that side at all. With ``scan_en`` low the
+clock gates follow their enables, so sums and register values keep their
+function in this mode as well. In release 1.0 the gates' test enables were
+driven by ``test_mode``, which held every gate open, so only the resets,
+``dn_valid`` and the handshake were defined there.
+
+In ``test_mode`` every reset must span a rising edge of each clock that it
+resets. ``rst_n`` must be held low across at least one rising edge of ``clk``
+and one of ``cfg_clk``, which for a pulse asynchronous to both clocks means at
+least one ``cfg_clk`` period plus margin. ``cfg_rst_n`` must be held low
+across at least one rising edge of ``cfg_clk``. A ``rst_n`` pulse that a
+``clk`` edge catches but no ``cfg_clk`` edge breaks this rule. If it falls
+while an access is in flight (from about two ``clk`` periods before the launch
+edge ``C`` to about one ``clk`` period before edge ``C + 4``), the ``clk``
+side is reset and waits for the request to drop, while the ``cfg_clk`` side
+never sees the reset and waits for an acknowledge. ``cfg_ack`` then stays low
+until a reset that a ``cfg_clk`` edge catches. Outside that window every
+access still completes.
 
 An access in the first ``cfg_clk`` cycle after ``cfg_rst_n`` ends, or in the
 first cycle after ``rst_n`` ends, is performed normally; it may wait for the

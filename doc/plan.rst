@@ -231,8 +231,10 @@ Each reset has a synchronizer on each clock that uses it: ``rst_n`` on
 registers with an asynchronous clear followed by two registers without one,
 so the reset reaches the logic at a clock edge both when it starts and when it
 ends. In ``test_mode`` each synchronizer passes its reset input straight
-through. On ``clk``, one further register distributes the reset to the top
-logic and the tiles, and each tile registers it once more.
+through, so a short pulse reaches only the domains whose clock edges it
+spans, and ``interface.rst`` requires a reset in that mode to span an edge of
+every clock that it resets. On ``clk``, one further register distributes the
+reset to the top logic and the tiles, and each tile registers it once more.
 
 All other registers reset synchronously, so that they can be scan registers
 (the kit's scan register has no asynchronous clear). A register with both a
@@ -283,8 +285,12 @@ are stitched by location after global placement. The top's own chains are
 stitched the same way and then ordered along the clock tree once it is built,
 each keeping its registers, to avoid hold misses between far branches. Clock
 gates are the kit's integrated clock-gating cells, inserted by synthesis on
-every register group with a common enable, with ``test_mode`` on their test
-enable. In ``shift`` mode ``test_mode`` and ``scan_en`` are held high.
+every register group with a common enable, with ``scan_en`` on their test
+enable. Every gate is then open while the chains shift and follows its own
+enable in a capture cycle, so scan test exercises the enable logic. Release
+1.0 had ``test_mode`` on the test enables, and release 1.1 moves them to the
+``scan_en`` tree by a metal-only ECO on release 1.0's routed databases. In
+``shift`` mode ``test_mode`` and ``scan_en`` are held high.
 
 Clocking
 --------

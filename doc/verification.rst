@@ -56,7 +56,8 @@ Each run is a ``+test=`` argument of ``tb/dbf_top_tb.sv``.
      - every register, unmapped addresses, ``ID``, read-only registers, ignored
        ``BASE`` writes, reads and ``LOOP_CTRL`` writes on a loop update edge
    * - ``test_mode``
-     - the reset bypass and the handshake with ``test_mode`` high
+     - the reset bypass and the handshake with ``test_mode`` high, and in
+       release 1.1 sums and register values too (see Release 1.1 below)
 
 The tile bench ``tb/dbf_tile_tb.sv`` has four runs (``consecutive``,
 ``one_beam``, ``saturation``, ``reset``) and is an extra bench of the tile's
@@ -120,9 +121,9 @@ these proofs.
        ``cfg_clk`` state machine no later than the dropped acknowledge. With
        ``test_mode`` high a ``rst_n`` pulse between two ``cfg_clk`` edges
        reaches the ``clk`` side alone, and the port can then reach the state
-       in which the mutant differs. The
-       specification has the ``cfg_clk`` side see every reset at its next
-       edge in that mode and defines no register values there.
+       in which the mutant differs. The specification rules that pulse out,
+       because in that mode every reset must span a rising edge of each
+       clock that it resets (DR-12).
 
 Gate-level simulation
 ---------------------
@@ -134,13 +135,14 @@ first run at the top failed the ``test_mode`` run on both netlists::
     fail synth/test=test_mode: fails from seed1, seed2, seed3, ones: BENCH FAIL, after:
     ERROR 28899.000 ns: cfg_ack or cfg_rdata did not hold through rst_n while cfg_req was high
 
-With ``test_mode`` high the clock gates are open, so the port's read-data
-register loads in every cycle in the netlist, while the RTL keeps its enable.
-The specification defines only the resets, ``dn_valid`` and the handshake in
-that mode, and the run now checks ``cfg_ack`` alone there. The tile's routed
-netlist passes too (sign-off of route-2, ``runs/signoff-tile-1.rst``, and of
-route-3, ``runs/signoff-tile-2.rst``), and so does the top's routed netlist
-(sign-off of top-be-7, ``runs/signoff-top-1.rst``, and of the release run,
+With ``test_mode`` high release 1.0's clock gates are open, so the port's
+read-data register loads in every cycle in the netlist, while the RTL keeps
+its enable. For release 1.0 the specification defines only the resets,
+``dn_valid`` and the handshake in that mode, and the run checks ``cfg_ack``
+alone there. The tile's routed netlist passes too (sign-off of route-2,
+``runs/signoff-tile-1.rst``, and of route-3, ``runs/signoff-tile-2.rst``), and
+so does the top's routed netlist (sign-off of top-be-7,
+``runs/signoff-top-1.rst``, and of the release run,
 ``runs/release-1.0.rst``).
 
 The project's own checks
@@ -222,3 +224,96 @@ of CI.
        the same constant at every port held by case analysis.
      - The tile's shift SDC under the functional name
        (``test-handoff-check``)
+
+Release 1.1
+-----------
+
+Release 1.1 moves every clock gate's test enable from ``test_mode`` to
+``scan_en`` by an ECO on release 1.0's routed databases (DR-11). Each level
+has its own sign-off configuration (``signoff/dbf_tile_eco.toml``,
+``signoff/dbf_top_eco.toml``) with the same locked limits. The reference
+netlist for equivalence is a new synthesis of the RTL with the script's test
+enables on ``scan_en`` (``eco/synth_scan_enable.patch``), so the equivalence
+check compares the rerouted database with a netlist that has the change by
+design. The ``[frozen]`` table holds base layers, ports, pins, pin order,
+outline and clock tree to release 1.0's database, and the goals allow no cell
+added, removed, moved or resized. Netlist and logic are left out of
+``[frozen]``, since every gate's SE changes net, and so are the routing
+layers, which the rerouted branches use like the rest of the level. In the
+tile ``test_mode`` now drives nothing but its input buffers, and the
+configuration lists it as an unread input with that reason. The frozen
+comparison and the goals are the command's own, and the project has not run
+them on a bad database.
+
+The top's configuration runs the bench's ``test_mode`` run once more as an
+extra bench, from a copy patched by ``eco/bench_test_mode_values.patch``. The
+copy checks sums and register values with ``test_mode`` high, which holds
+only when the gates follow their enables. Before the run stopped checking
+them, it failed on release 1.0's netlists (the first gate-level run above).
+The tile's configuration has no such run, since the tile bench holds
+``test_mode`` low.
+
+``make signoff`` runs the project's own checks on both releases, release
+1.0's into ``build/checks`` and release 1.1's into ``build/checks-eco``. Three
+checks are new with release 1.1. The failing cases of the first two need
+release 1.0's signed-off databases and netlists, so ``make signoff`` runs
+them rather than CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 30 22 20
+
+   * - check
+     - make target
+     - what it judges
+     - failing cases
+     - left out
+   * - test enables
+     - ``gate-test-enable`` (``-tile``, ``-top``)
+     - On a level's final database, found by query: every clock gate (master
+       ``ICG*``) has its SE on the buffer tree of ``scan_en``, and none on
+       that of ``test_mode`` or any other net.
+     - Release 1.0's signed-off tile (all 44 gates on ``test_mode``), and a
+       missing database (``test-gate-test-enable``)
+     - A tree ends at the first cell that is not a buffer. Connections
+       only, without timing (sign-off's slew and capacitance checks cover
+       the rerouted branches).
+   * - scan capture
+     - ``scan-capture`` (``-tile``, ``-top``)
+     - On the gate-level netlists of the ECO, with the chains traced: shift a
+       random pattern in, give one capture edge with ``scan_en`` low and
+       ``test_mode`` high, and shift out. A register behind a closed gate
+       must keep its value, and one behind an open gate or none must take
+       its D. At least one register behind a closed gate must have D
+       different from Q, and the open and ungated groups must not be empty.
+     - Release 1.0's final netlists of both levels, where every gate is open
+       in capture (in the tile 316 of 2,022 registers took their D behind a
+       closed gate), and a missing netlist (``test-scan-capture``)
+     - Zero-delay simulation of one capture cycle, from at most three
+       patterns. Registers with an unknown enable or value are not compared,
+       and the unscanned reset synchronizers are not observed. It shows that
+       the gates follow their enables, not the fault coverage of a test.
+   * - reset pulses
+     - ``test-mode-reset``, ``test-mode-reset-hazard``
+     - Short ``rst_n`` and ``cfg_rst_n`` pulses (``rst_n`` 150, 400 and
+       700 ps, ``cfg_rst_n`` 0.3, 2 and 8 ns) by class of clock edges spanned
+       and in nine phases of the handshake
+       (``tests/test_mode_reset/test_mode_reset_tb.sv``). After each pulse
+       ``dn_valid`` and ``dn_sum`` must follow the reset as specified, the
+       caught access must complete within the port's limits, and a following
+       access must read the expected value. ``test-mode-reset`` runs every
+       pulse class but the ``clk``-only one, on the RTL with ``test_mode``
+       high and low and on the netlists. Register values are checked on the
+       RTL and on release 1.1's netlists. ``test-mode-reset-hazard`` runs
+       every class on the RTL and fails on the ``clk``-only pulses during an
+       access (DR-12). It is not part of ``make checks`` and stays listed in
+       ``signoff/pending`` with its figure.
+     - A chain stage whose ``dn_valid`` rises one cycle early after a reset
+       (``test-mode-reset-mutant``), and the ``clk``-only pulses
+       (``test-mode-reset-hazard``)
+     - Timing (zero-delay models, and no pulse edge within 30 ps of a clock
+       edge). Writes caught mid-access, since only ``ID`` reads are in
+       flight. ``cfg_clk`` at exactly 100 MHz, since the bench runs it at
+       96.8 MHz to move the phase between the clocks. The netlists take the
+       400 ps ``rst_n`` pulse in four phases and the 2 ns ``cfg_rst_n`` pulse
+       in two.

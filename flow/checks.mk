@@ -20,6 +20,8 @@ TOP_NETLIST = $(TOP_NETLIST_$(CHECK_STAGE))
 TILE_DB = $(TILE_DB_$(CHECK_STAGE))
 TOP_DB = $(TOP_DB_$(CHECK_STAGE))
 TILE_SPEF_final = $(TILE_SIGNOFF)/parasitics/SS.spef
+TILE_SYNTH ?= build/dbf_tile/synth.v
+TOP_SYNTH ?= build/dbf_top/synth.v
 
 SRAM_MODELS = sim/fakeram7_256x32.sv sim/fakeram_256x64.sv
 CHECK_LOG = 2>&1 | tee $(CHECKS)/$@.txt
@@ -29,7 +31,7 @@ CHECK_LOG = 2>&1 | tee $(CHECKS)/$@.txt
 	flat-timing flat-timing-slow flat-timing-fast ir-sum timing-excerpt
 
 # quick checks first; the simulations take most of an hour
-checks: ir-sum timing-excerpt flat-timing design-shares scan-shift reset-xsim
+checks: ir-sum timing-excerpt flat-timing design-shares scan-shift reset-xsim test-mode-reset
 
 # cell models for Icarus
 # The kit ships Verilog for its RVT cells only, so they are renamed for the
@@ -63,8 +65,8 @@ reset-xsim-rtl:
 
 reset-xsim-synth: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/reset_xsim.py --out $(CHECKS)/reset_synth --netlist build/dbf_top/synth.v \
-		--block build/dbf_tile/synth.v --sources $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_LOG)
+	$(PYTHON) scripts/reset_xsim.py --out $(CHECKS)/reset_synth --netlist $(TOP_SYNTH) \
+		--block $(TILE_SYNTH) --sources $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_LOG)
 
 reset-xsim-netlist: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)

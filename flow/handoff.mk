@@ -2,6 +2,10 @@
 # level's final database, under $(HANDOFF)/LEVEL
 
 HANDOFF ?= build/handoff
+# the levels' build folders, and the tile views that the top was built with
+HANDOFF_BUILD_dbf_tile ?= build/dbf_tile
+HANDOFF_BUILD_dbf_top ?= build/dbf_top
+HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
 HANDOFF_LEVELS = dbf_tile dbf_top
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -15,7 +19,7 @@ TILE_VIEW_SS = slow
 TILE_VIEW_TT = typical
 TILE_VIEW_FF = fast
 # level, corner
-corner_libs = $(CELL_LIBS_$(2)) $(if $(filter dbf_top,$(1)),$(SRAM_LIBS) $(TILE_VIEWS)/dbf_tile_$(TILE_VIEW_$(2)).lib)
+corner_libs = $(CELL_LIBS_$(2)) $(if $(filter dbf_top,$(1)),$(SRAM_LIBS) $(HANDOFF_TILE_VIEWS)/dbf_tile_$(TILE_VIEW_$(2)).lib)
 
 # clock slew at the clock pins for the views (ps)
 # The top's is the tile's figure. The chip's own slew at clk is not known yet.
@@ -31,7 +35,7 @@ VIEW_CLOCK_SLEW_dbf_top = $(TOP_VIEW_CLOCK_SLEW)
 HANDOFF_TOLERANCE ?= 2
 
 # level, corner
-HANDOFF_ENV = LEVEL=$(1) BUILD_DIR=build/$(1) SDC=constraints/$(1).sdc THREADS=$(THREADS_$(1)) \
+HANDOFF_ENV = LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) SDC=constraints/$(1).sdc THREADS=$(THREADS_$(1)) \
 	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_CORNER=$(2) CORNER_LIB_FILES="$(call corner_libs,$(1),$(2))" \
 	MACRO_LEFS="$(MACROS_$(1)_LEFS)" VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$(1))
 # level, table corner, view corner, report
@@ -39,7 +43,7 @@ CHECK_ENV = LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE
 	VIEW_LIB=$(HANDOFF)/$(1)/$(1)_$(3).lib ROUTED_TABLE=$(HANDOFF)/$(1)/checks/routed_$(2).txt \
 	VIEW_SDC=$(HANDOFF)/$(1)/checks/view_$(2).sdc VIEW_NETLIST=$(HANDOFF)/$(1)/checks/view_$(2).v REPORT=$(4)
 # level, mode, source SDC, step
-SDC_ENV = $(call STAGE_ENV,$(1)) SDC=$(3) HANDOFF_DIR=$(HANDOFF)/$(2) HANDOFF_MODE=$(4) HANDOFF_STEP=$(5)
+SDC_ENV = $(call STAGE_ENV,$(1)) BUILD_DIR=$(HANDOFF_BUILD_$(1)) SDC=$(3) HANDOFF_DIR=$(HANDOFF)/$(2) HANDOFF_MODE=$(4) HANDOFF_STEP=$(5)
 SDC_SOURCE_func = constraints/$(1).sdc
 SDC_SOURCE_shift = constraints/$(1)_shift.sdc
 
@@ -54,13 +58,13 @@ HANDOFF_STA = $(STA) -no_init -no_splash -exit -threads $(THREADS_$(1))
 
 # layout and netlist
 define handoff_copies
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_BUILD_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_BUILD_$(1))/final.odb
 	@mkdir -p $$(@D)
-	cp build/$(1)/final.v $$@
+	cp $(HANDOFF_BUILD_$(1))/final.v $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 
@@ -68,28 +72,28 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 # The top is built on the tile's own views (flow/views_tile.tcl, one corner
 # per session from final.odb with its extracted SPEF), so the hand-off copies
 # them and refuses views made from an earlier stage.
-TILE_VIEWS_FINAL = grep -qx "setting  TILE_VIEW_SOURCE=final" $(TILE_VIEWS)/views.stamp \
-	|| { echo "dbf_tile: $(TILE_VIEWS) was not made from final.odb"; exit 1; }
+TILE_VIEWS_FINAL = grep -qx "setting  TILE_VIEW_SOURCE=final" $(HANDOFF_TILE_VIEWS)/views.stamp \
+	|| { echo "dbf_tile: $(HANDOFF_TILE_VIEWS) was not made from final.odb"; exit 1; }
 
-$(HANDOFF)/dbf_tile/dbf_tile.lef: $(TILE_VIEWS)/dbf_tile.lef
+$(HANDOFF)/dbf_tile/dbf_tile.lef: $(HANDOFF_TILE_VIEWS)/dbf_tile.lef
 	@$(TILE_VIEWS_FINAL)
 	@mkdir -p $(@D)
 	cp $< $@
 
 define tile_corner_views
-$(HANDOFF)/dbf_tile/dbf_tile_$(1).lib $(HANDOFF)/dbf_tile/dbf_tile_$(1).spef &: $(TILE_VIEWS)/dbf_tile_$(TILE_VIEW_$(1)).lib
+$(HANDOFF)/dbf_tile/dbf_tile_$(1).lib $(HANDOFF)/dbf_tile/dbf_tile_$(1).spef &: $(HANDOFF_TILE_VIEWS)/dbf_tile_$(TILE_VIEW_$(1)).lib
 	@$$(TILE_VIEWS_FINAL)
 	@mkdir -p $(HANDOFF)/dbf_tile
-	cp $(TILE_VIEWS)/dbf_tile_$(TILE_VIEW_$(1)).lib $(HANDOFF)/dbf_tile/dbf_tile_$(1).lib
-	cp $(TILE_VIEWS)/dbf_tile_$(TILE_VIEW_$(1)).spef $(HANDOFF)/dbf_tile/dbf_tile_$(1).spef
+	cp $(HANDOFF_TILE_VIEWS)/dbf_tile_$(TILE_VIEW_$(1)).lib $(HANDOFF)/dbf_tile/dbf_tile_$(1).lib
+	cp $(HANDOFF_TILE_VIEWS)/dbf_tile_$(TILE_VIEW_$(1)).spef $(HANDOFF)/dbf_tile/dbf_tile_$(1).spef
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_corner_views,$(corner))))
 
 # top views, one corner per session
-TOP_TILE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/dbf_tile_$(TILE_VIEW_$(corner)).lib)
+TOP_TILE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/dbf_tile_$(TILE_VIEW_$(corner)).lib)
 
-$(HANDOFF)/dbf_top/views.stamp: FORCE build/dbf_top/final.odb $(TOP_TILE_LIBS)
-	@$(STAMP) $@ --files build/dbf_top/final.odb flow/common.tcl flow/handoff_session.tcl flow/handoff_views.tcl \
+$(HANDOFF)/dbf_top/views.stamp: FORCE $(HANDOFF_BUILD_dbf_top)/final.odb $(TOP_TILE_LIBS)
+	@$(STAMP) $@ --files $(HANDOFF_BUILD_dbf_top)/final.odb flow/common.tcl flow/handoff_session.tcl flow/handoff_views.tcl \
 		constraints/dbf_top.sdc $(TOP_TILE_LIBS) --settings TOP_VIEW_CLOCK_SLEW=$(TOP_VIEW_CLOCK_SLEW) \
 		THREADS=$(THREADS_dbf_top)
 
@@ -125,7 +129,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 # write_sdc from the final database, read back alone, must give the source
 # SDC's slack at slow and fast and at every port, or make removes the file.
 define mode_sdc
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: build/$(1)/final.odb $(call SDC_SOURCE_$(2),$(1)) $(HANDOFF)/$(1)/$(1)_SS.spef \
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_BUILD_$(1))/final.odb $(call SDC_SOURCE_$(2),$(1)) $(HANDOFF)/$(1)/$(1)_SS.spef \
 		$(HANDOFF)/$(1)/$(1)_FF.spef flow/common.tcl flow/handoff_sdc.tcl $(STAGE_INPUTS_$(1))
 	@mkdir -p $(HANDOFF)/$(1)/logs $(HANDOFF)/$(1)/checks
 	@echo "$(1): $(2) SDC from final.odb, log in $(call HANDOFF_LOG,$(1),sdc_$(2))"

@@ -24,7 +24,7 @@ picture_files = $(foreach picture,$(PICTURES_$(1)),$(firstword $(subst :, ,$(pic
 define layout
 build/$(1)/final.gds: build/$(1)/final.odb flow/stream_gds.py $$(GDS_BLOCKS_$(1))
 	@echo "$(1): GDS, log in build/$(1)/logs/gds.log"
-	@klayout -zz -rd in_def=build/$(1)/final.def -rd out=$$@ -rd top=$(1) -rd tech_file=$$(KLAYOUT_TECH_FILE) \
+	@klayout -zz -rd in_def=build/$(1)/final.def -rd out=$$@ -rd top=$$(or $$(GDS_TOP_$(1)),$(1)) -rd tech_file=$$(KLAYOUT_TECH_FILE) \
 		-rd lefs="$$(strip $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS) $$(abspath $$(MACROS_$(1)_LEFS)))" \
 		-rd gds="$$(GDS_FILES)" $$(if $$(GDS_BLOCKS_$(1)),-rd blocks=$$(GDS_BLOCKS_$(1))) \
 		$$(if $$(GDS_EMPTY_$(1)),-rd allow_empty="$$(GDS_EMPTY_$(1))") \

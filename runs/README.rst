@@ -408,3 +408,23 @@ routed databases.
      - 0 router markers, drc passes
      - 3,576.0
      - release-1.0.rst
+   * - eco-tile-1
+     - dbf_tile
+     - clock-gate test enables on scan_en, metal-only ECO in the development build: SIGNOFF PASS
+     - +111.8
+     - 0.0
+     - +3.9
+     - 0
+     - 0 router markers, drc passes
+     - 2,936.0
+     - eco-tile-1.rst
+   * - eco-top-1
+     - dbf_top
+     - clock-gate test enables on scan_en, metal-only ECO in the development build: SIGNOFF PASS
+     - +1.9
+     - 0.0
+     - +6.5
+     - 0
+     - 0 router markers, drc passes
+     - 3,576.0
+     - eco-top-1.rst

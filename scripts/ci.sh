@@ -11,6 +11,7 @@ declare -A commands=(
   [model]="python3 -m pytest -q tests/test_model.py"
   [function-top]="signoff run signoff/dbf_top.toml --only lock,design,bench,coverage,mutants --out $out/function_top"
   [function-tile]="signoff run signoff/dbf_tile.toml --only lock,design,bench,coverage,mutants --out $out/function_tile"
+  [function-eco]="make eco-sources && signoff run signoff/dbf_tile_eco.toml --only lock,design --out $out/function_tile_eco && signoff run signoff/dbf_top_eco.toml --only lock,design,bench --out $out/function_top_eco"
   [flow]="make ci-tile early-tile early-top TILE_VIEW_SOURCE=placed"
   [checks]="make test-checks"
 )
@@ -25,7 +26,7 @@ done
 
 passed=0
 failed=0
-for name in model checks function-top function-tile flow; do
+for name in model checks function-top function-tile function-eco flow; do
   if wait "${jobs[$name]}"; then
     echo "PASS  $name"
     passed=$((passed + 1))

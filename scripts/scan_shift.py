@@ -108,8 +108,11 @@ def next_stops(module, net, blocks, seen=None):
     return stops
 
 
-def trace(module, blocks, chain):
-    """Length and inversion count of one chain, or the reason it is broken."""
+def trace(module, blocks, chain, members=None):
+    """Length and inversion count of one chain, or the reason it is broken.
+
+    members, if given, collects each flop and block stop in chain order with
+    the inversions from the scan input up to it."""
     net = module.port_bit("scan_in", chain)
     length = 0
     inversions = 0
@@ -120,6 +123,8 @@ def trace(module, blocks, chain):
             return None, f"net {net} after {length} flops reaches {found}"
         where, index, bit, inverted = stops[0]
         inversions += inverted
+        if members is not None and where != "port":
+            members.append((where, index, bit, inversions))
         if where == "port":
             if bit != chain:
                 return None, f"ends on scan_out[{bit}]"
@@ -159,6 +164,38 @@ def read_blocks(paths, verbose=True):
 
 
 # simulation
+def connections(module, driven):
+    """Bench port list: inputs in driven by their expression, other inputs low, outputs open but scan_out."""
+    ports = []
+    for port, (direction, width) in module.ports.items():
+        if direction == "output":
+            ports.append(f".{port}({'scan_out' if port == 'scan_out' else ''})")
+        else:
+            tied = f"{width}'d0"
+            ports.append(f".{port}({driven.get(port, tied)})")
+    return ", ".join(ports)
+
+
+def run_icarus(work, bench, sources, timeout, done, check="scan_shift"):
+    """Builds and runs one bench, and returns its output lines once it has printed done."""
+    build = subprocess.run(["iverilog", "-g2012", "-o", str(work / "bench.vvp"), "-s", bench, *sources],
+                           capture_output=True, text=True)
+    errors = [line for line in build.stderr.splitlines() if "sorry:" not in line]
+    if build.returncode != 0:
+        sys.exit(f"{check}: Icarus build failed\n" + "\n".join(errors[:20]))
+    log = work / "run.log"
+    try:
+        with open(log, "w") as output:
+            run = subprocess.run(["vvp", "-n", str(work / "bench.vvp")], stdout=output, stderr=subprocess.STDOUT,
+                                 timeout=timeout)
+    except subprocess.TimeoutExpired:
+        sys.exit(f"{check}: no result within {timeout} s, see {log}")
+    lines = log.read_text().splitlines()
+    if run.returncode != 0 or done not in lines:
+        sys.exit(f"{check}: simulation did not finish, see {log}")
+    return lines
+
+
 def simulate(module, chains, args):
     work = Path(args.out)
     work.mkdir(parents=True, exist_ok=True)
@@ -169,17 +206,8 @@ def simulate(module, chains, args):
     pattern = [[generator.getrandbits(1) for _ in range(count)] for _ in range(cycles)]
     (work / "scan_in.mem").write_text("".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in pattern))
 
-    connections = []
-    for port, (direction, width) in module.ports.items():
-        if direction == "output":
-            connections.append(f".{port}({'scan_out' if port == 'scan_out' else ''})")
-        elif port in ("clk", "cfg_clk"):
-            connections.append(f".{port}(clock)")
-        elif port == "scan_in":
-            connections.append(f".{port}(scan_in)")
-        else:
-            held = port in ("test_mode", "scan_en", "rst_n", "cfg_rst_n")
-            connections.append(f".{port}({width}'d{int(held)})")
+    driven = {"clk": "clock", "cfg_clk": "clock", "scan_in": "scan_in"}
+    driven.update({port: "1'b1" for port in ("test_mode", "scan_en", "rst_n", "cfg_rst_n")})
     bench = f"""`timescale 1ns/1ps
 module scan_shift_bench;
   reg clock = 0;
@@ -187,7 +215,7 @@ module scan_shift_bench;
   wire [{count - 1}:0] scan_out;
   reg [{count - 1}:0] pattern [0:{cycles - 1}];
   integer cycle;
-  {module.name} dut ({", ".join(connections)});
+  {module.name} dut ({connections(module, driven)});
   always #5 clock = ~clock;
   initial begin
     $readmemb("{work / 'scan_in.mem'}", pattern);
@@ -205,21 +233,8 @@ endmodule
 """
     (work / "bench.v").write_text(bench)
     sources = [str(work / "bench.v"), *args.netlist, *args.block, *args.cells, *args.models]
-    build = subprocess.run(["iverilog", "-g2012", "-o", str(work / "bench.vvp"), "-s", "scan_shift_bench", *sources],
-                           capture_output=True, text=True)
-    errors = [line for line in build.stderr.splitlines() if "sorry:" not in line]
-    if build.returncode != 0:
-        sys.exit("scan_shift: Icarus build failed\n" + "\n".join(errors[:20]))
+    lines = run_icarus(work, "scan_shift_bench", sources, args.timeout, "SHIFT DONE")
     log = work / "run.log"
-    try:
-        with open(log, "w") as output:
-            subprocess.run(["vvp", "-n", str(work / "bench.vvp")], stdout=output, stderr=subprocess.STDOUT,
-                           timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        sys.exit(f"scan_shift: no result within {args.timeout} s, see {log}")
-    lines = log.read_text().splitlines()
-    if "SHIFT DONE" not in lines:
-        sys.exit(f"scan_shift: simulation did not finish, see {log}")
 
     outputs = {}
     for line in lines:

@@ -1,61 +1,12 @@
-include = "signoff/dbf_tile.limits.toml"
-design = "designs/dbf_tile.json"
+include = ["signoff/dbf_tile.limits.toml", "signoff/dbf_tile.common.toml"]
 
 [files]
 synth = "build/dbf_tile/synth.v"
 odb = "build/dbf_tile/final.odb"
 gds = "build/dbf_tile/final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/dbf_tile.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dbf_tile_shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the registers for scan registers and stitches four chains after placement; synthesis puts test_mode on the clock gates' test enables"
-
-[power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
-
-# port budgets, derived from the top floorplan in constraints/dbf_tile.sdc
-[[timing.port]]
-name = "clk"
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = ["rst_n", "sample_*", "load_en*", "load_offset*", "load_weight_*", "scan_in*"]
-modes = ["func"]
-input_ns = [0.02, 0.4]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "load_taps*"
-modes = ["func"]
-input_ns = [0.02, 0.52]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = ["rst_n", "sample_*", "load_*", "scan_in*"]
-modes = ["shift"]
-input_ns = [0.02, 0.4]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = ["out_*", "scan_out*"]
-modes = ["func", "shift"]
-output_ns = [0.0, 0.48]
-load_ff = 4
-
-# a bench of the tile alone, for loads on consecutive edges that the top never issues
-[[extra_bench]]
-top = "dbf_tile_tb"
-files = ["tb/dbf_tile_ref.sv", "tb/dbf_tile_tb.sv"]
-plusargs = ["+test=consecutive", "+test=one_beam", "+test=saturation", "+test=reset"]

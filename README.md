@@ -17,6 +17,16 @@ that commit (`runs/release-1.0.rst`) gave SIGNOFF PASS at `dbf_tile` and at
 `dbf_top`, and every one of the project's own checks passed. The design is
 signed off.
 
+Release 1.1 moves the test enable of every clock gate from `test_mode` to
+`scan_en`, so that in scan capture the gates follow their own enables. It is
+a metal-only ECO on release 1.0's routed databases at both levels
+(`flow/eco_scan_enable.tcl`, patches in `eco/`), with its own sign-off
+configurations `dbf_tile_eco` and `dbf_top_eco`. In the development build
+(`runs/eco-tile-1.rst`, `runs/eco-top-1.rst`) both gave SIGNOFF PASS with no
+cell added, removed, moved or resized. Release 1.1 is not yet called: that
+waits for one `make signoff` from a clean checkout that builds and signs off
+all four levels and passes every own check.
+
 ## Targets and results
 
 Every figure below comes from that run unless its row names another.
@@ -64,8 +74,13 @@ Open, and known limits:
   tile alone reads +3.8 ps.
 - The SRAMs' Liberty is typical-only, so every figure of the top that passes
   through an SRAM, its views and its IR drop are estimates.
-- `test_mode` holds every clock gate open, so scan test does not exercise the
-  gates' enable logic.
+- In release 1.0 `test_mode` holds every clock gate open, so scan test does
+  not exercise the gates' enable logic. Release 1.1 mends this (above).
+- In `test_mode` a reset must span a rising edge of both clocks. A `rst_n`
+  pulse that only `clk` sees, during a register access, leaves `cfg_ack` low
+  until the next reset that `cfg_clk` sees (`doc/interface.rst`, finding DR-12).
+  `make test-mode-reset-hazard` shows it and fails; it stays listed in
+  `signoff/pending`.
 - The tile clock pins spread over 25 ps at SS after the ECO (top-be-13 and
   top-be-14), where the clock-tree stage's delay cells were meant to bring
   them level.
@@ -84,9 +99,10 @@ Verilog, KLayout and Python 3 with pytest.
 | `make place-tile`, `make place-top` | synthesis and the placement stages of one level |
 | `make views-tile` | the tile's LEF and Liberty for the top, from its final database (`TILE_VIEW_SOURCE=placed` or `cts` for earlier stages) |
 | `make gds-tile`, `make gds-top` | a level through clock tree, routing and fill to GDS |
-| `make signoff` | every level from a clean checkout to GDS, `signoff` on each, the project's own checks (`make checks`), then the hand-off views (`make handoff`) |
+| `make signoff` | every level from a clean checkout to GDS and the release 1.1 ECO of each, `signoff` on all four, the project's own checks on both releases (`make checks`, `make checks-eco`), then the hand-off views of both (`make handoff`, `make handoff-eco`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under `build/handoff/`, each view checked |
-| `make eco-top` | the top's ECO stage on its routed database |
+| `make eco-top` | the top's ECO stage on its routed database (release 1.0's timing repair) |
+| `make eco-scan-enable` | release 1.1: the patched copies, their synthesis, and the test-enable ECO of both levels with GDS and the tile's views |
 | `make test-model` | the model's own tests |
 | `signoff run signoff/dbf_top.toml` | sign-off of one level (`dbf_tile` alike) |
 
@@ -103,5 +119,6 @@ of its inputs changes.
 | `tb/`, `tests/` | testbenches, model tests, generated vectors, the checks' bad cases, formal proofs of mutant survivors |
 | `constraints/`, `flow/` | SDC by level and mode; synthesis settings and the flow's stages |
 | `signoff/` | sign-off configurations and locked limits |
+| `eco/` | release 1.1's changes to the synthesis script, the bench and its design file, as patches |
 | `runs/` | table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks |
