@@ -190,6 +190,22 @@ handoff-eco:
 		$(foreach level,$(ECO_TILE) $(ECO_TOP),-o $(level)/final.odb -o $(level)/final.gds) \
 		-o $(ECO_TILE_VIEWS)/views.stamp
 
+# The stage must rebalance and then stop, with no new buffer, where every
+# branch misses a tight slew limit.
+ECO_CASE = $(CHECKS)/cases/eco_tight_slew
+.PHONY: test-eco-stage
+test-eco-stage:
+	@mkdir -p $(ECO_CASE)/logs $(ECO_CASE)/reports
+	! LEVEL=dbf_tile BUILD_DIR=$(ECO_CASE) SDC=tests/cases/eco_scan_enable/tight_slew.sdc THREADS=$(ECO_THREADS) \
+		ROUTING_LAYERS=$(ROUTING_LAYERS_dbf_tile) MACRO_LEFS="" SLOW_LIB_FILES="$(WC_NLDM_LIB_FILES)" \
+		FAST_LIB_FILES="$(BC_NLDM_LIB_FILES)" ECO_START=build/dbf_tile/final.odb ECO_GATE_MASTERS="$(ECO_GATE_MASTERS)" \
+		ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS_dbf_tile) ECO_LAYER_ADJUSTMENT="$(ECO_LAYER_ADJUSTMENT_dbf_tile)" \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco_scan_enable.tcl > $(ECO_CASE)/eco.log 2>&1
+	grep -q "FLW-0187" $(ECO_CASE)/eco.log
+	grep -q "ERROR FLW-0186" $(ECO_CASE)/eco.log
+	@test ! -e $(ECO_CASE)/final.odb
+	@echo "the ECO stage rebalanced and stopped on the tight slew limit, as expected"
+
 # the ECO's own checks on their bad inputs
 .PHONY: test-eco-checks
-test-eco-checks: test-gate-test-enable test-scan-capture
+test-eco-checks: test-gate-test-enable test-scan-capture test-eco-stage
