@@ -290,9 +290,15 @@ them rather than CI.
        in capture (in the tile 316 of 2,022 registers took their D behind a
        closed gate), and a missing netlist (``test-scan-capture``)
      - Zero-delay simulation of one capture cycle, from at most three
-       patterns. Registers with an unknown enable or value are not compared,
-       and the unscanned reset synchronizers are not observed. It shows that
-       the gates follow their enables, not the fault coverage of a test.
+       patterns; the first served at both levels. Registers with an unknown
+       enable or value are not compared (992 at the top, behind the SRAM
+       models' unknown outputs), and the unscanned reset synchronizers are
+       not observed. In that pattern 97 of the top's 434 gates had their
+       enable high, so they were not seen holding. It shows that the gates
+       follow their enables, not the fault coverage of a test, and the
+       expected values come from the same simulation. The top takes about
+       50 minutes, since its 4,048-register chains shift serially in
+       Icarus, so CI does not run it.
    * - reset pulses
      - ``test-mode-reset``, ``test-mode-reset-hazard``
      - Short ``rst_n`` and ``cfg_rst_n`` pulses (``rst_n`` 150, 400 and

@@ -89,5 +89,5 @@ clock pin's capacitance from 7.337 to 7.329 fF, with the rerouted wires.
 
 and on release 1.0's, as its bad case, ``FAIL test_mode: 44 gates``.
 
-Not run here: the scan capture check and the other own checks on this
-netlist, which the release run of 1.1 makes with the top's.
+The own checks on this netlist ran with the top's (``make checks-eco``,
+``runs/eco-top-1.rst``).

@@ -97,3 +97,39 @@ netlist from three random starts and from all ones. The same bench on release
 
     fail final/test=test_mode: fails from seed1, seed2, seed3, ones: BENCH FAIL after 12 errors,
     after: ERROR 220.000 ns edge 264: beam 0 dn_sum I 00197 Q ffeee, expected I 00000 Q 00000
+
+Own checks
+----------
+
+``make checks-eco`` on the two ECO levels' signed-off netlists and databases
+exited 0 (``build/checks-eco``):
+
+==========================  ===================================================
+check                       result
+==========================  ===================================================
+flat timing, SS             setup +1.9 ps, hold +19.5 ps, insertion 473.0 ps,
+                            skew 57.8 ps
+flat timing, FF             setup +243.0 ps, hold +0.9 ps, insertion 311.2 ps,
+                            skew 43.0 ps
+IR sum                      VDD 2.049%, VSS 2.092%
+shares                      tile SLVT 18.6%, hold buffers 1.62%, read slack
+                            +229.5 and +253.6 ps; top SLVT 6.1%
+scan shift                  every chain of both levels, as in release 1.0
+reset simulation            RESET XSIM PASS on the RTL, the patched copy's
+                            synthesized netlists and the ECO's netlists
+test enables                44 of 44 gates in the tile and 82 of 82 at the top
+                            on the ``scan_en`` tree
+scan capture, tile          0 mismatches of 2,022 registers; 35 of 44 gates
+                            closed, 316 registers with D different from Q
+scan capture, top           0 mismatches of 18,732 registers compared; 337 of
+                            434 gates closed, 2,941 registers with D different
+                            from Q; 992 not compared (unknown SRAM outputs)
+reset pulses                0 of 135 failed on the RTL within the reset rule
+                            of test_mode, 0 of 162 with test_mode low, 0 of 12
+                            and 0 of 4 on the netlists; the mutant failed
+==========================  ===================================================
+
+Flat timing moved by at most 0.2 ps from release 1.0's. Release 1.0's
+netlists fail the capture check (316 of 2,022 registers in the tile, 3,037 of
+18,732 at the top, every gate's test enable high in capture).
+
