@@ -20,9 +20,10 @@ release run (``runs/release-1.0.rst``), one ``make signoff`` from a clean
 checkout, which signed off both levels. Other runs are named where they are
 used, and all are recorded in ``runs/``.
 
-.. Release 1.1 figures: one sentence here with the sign-off verdicts of
-   dbf_tile_eco and dbf_top_eco and their setup, hold, flat timing and IR
-   figures, taken from the release run.
+In release 1.1's run (``runs/release-1.1.rst``) both ECO levels signed off.
+Setup at SS is unchanged (+111.8 ps in the tile, +1.9 ps at the top, +1.9 ps
+flat), hold at FF moved by 0.1 ps (+3.9, +6.5 and +0.9 ps flat), and IR drop
+and power are release 1.0's.
 
 Pins
 ----

@@ -428,3 +428,13 @@ routed databases.
      - 0 router markers, drc passes
      - 3,576.0
      - eco-top-1.rst
+   * - release-1.1
+     - all four
+     - make signoff from a clean checkout of 004293f: SIGNOFF PASS at dbf_tile, dbf_top, dbf_tile_eco and dbf_top_eco
+     - +1.9
+     - 0.0
+     - +6.5
+     - 0
+     - 0 router markers, drc passes
+     - 3,576.0
+     - release-1.1.rst
