@@ -225,7 +225,8 @@ The block samples ``cfg_req`` on the rising edge of ``cfg_clk``. Let ``C`` be
 the first such edge at which ``cfg_req`` is high, the port is idle, both
 resets are inactive, and the port's synchronized acknowledge is low; the
 request is launched at ``C``. In a zero-delay simulation in which no ``clk``
-edge coincides with a ``cfg_clk`` edge, the access is performed at the third
+edge coincides with a ``cfg_clk`` edge and a ``cfg_clk`` period is longer than
+three ``clk`` periods, the access is performed at the third
 rising edge of ``clk`` after ``C`` (called the *access edge* below): a write
 changes its register at that edge, and a read takes the register's value as
 it stands just before it. ``cfg_ack`` rises at the sixth rising edge of
@@ -294,8 +295,8 @@ zero on ``rst_n``, except ``ID``.
      - ``LOOP_ERROR[b]``
      - RO
      - [31:0]
-     - the last completed window's accumulated error, saturated to 32 bits
-       signed
+     - the accumulated error of the window that made the last loop update,
+       saturated to 32 bits signed
    * - ``0x050 + k``
      - ``TAP_STAGE[k]``
      - RW
@@ -309,7 +310,7 @@ zero on ``rst_n``, except ``ID``.
        ``b``'s tap table; reads as zero
 
 The tap tables are not readable. Their contents are unknown after power-up and
-are not changed by either reset.
+are not changed by either reset. Scan test can change them.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
@@ -342,8 +343,9 @@ memory at the same ``clk`` edge.
    * - write of ``COMMON[c]`` at access edge ``W``
      - The delay line's output register follows the new delay from edge
        ``W + 8`` on. Its values at edges ``W + 1`` to ``W + 7`` are unspecified
-       (each is some sample of the channel or zero), and so is the node's
-       output that depends on them.
+       (each is some sample of the channel or zero), and so are the node's
+       output and the update of any loop window that counts those cycles
+       (``BASE``, ``LOOP_STATUS`` and ``LOOP_ERROR``).
    * - read of ``LOOP_ERROR[b]``, ``LOOP_STATUS[b]`` or ``BASE[b]`` on the edge
        of a loop update
      - the value before the update
@@ -359,7 +361,8 @@ through two further registers, so that every register sees its reset begin and
 end at a clock edge. ``test_mode`` bypasses all synchronizers.
 
 With ``rst_n`` asserted, ``dn_valid`` is low and ``dn_sum`` is zero from the
-fourth ``clk`` edge after ``rst_n`` falls. Let ``R`` be the first ``clk`` edge
+fourth ``clk`` edge after ``rst_n`` falls. Up to the third edge the node runs
+normally. Let ``R`` be the first ``clk`` edge
 at which ``rst_n`` is sampled high. ``dn_valid`` rises after edge ``R + 7``
 (the first ``clk`` cycle at which it is high follows that edge). Configuration
 registers hold their reset values until written. After the reset ends,
@@ -368,6 +371,8 @@ contribution to ``dn_sum`` is also unspecified (but ``dn_valid`` is high) for
 the first 48 cycles after ``dn_valid`` rises, while the tile register files
 still hold samples from before the reset. The delay lines need no such window,
 because samples taken before the reset ended count as zero.
+In functional mode a reset of one domain alone may be as short as one ``clk``
+cycle.
 
 The outcome of each reset against each handshake phase:
 
@@ -383,7 +388,9 @@ The outcome of each reset against each handshake phase:
    * - ``cfg_req`` high, ``cfg_ack`` low (access in flight or not yet launched)
      - ``cfg_ack`` stays low while the reset lasts. The access is performed
        once after the reset ends, because the host still holds ``cfg_req``;
-       an access performed before the reset was undone by it.
+       an access performed before the reset was undone by it. After a
+       ``rst_n`` pulse shorter than two ``cfg_clk`` cycles, a write may be
+       performed twice, with the same value.
      - The port ignores ``cfg_req`` while the reset lasts and drops its
        request. A write may have been performed once or not at all; the host
        must repeat it. After the reset the port launches the held request again

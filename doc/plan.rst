@@ -156,7 +156,8 @@ let ``u[j]`` and ``n[j]`` be the top 10 bits of the two operands of that add
 ``e[j] = ui[j] (ni[j+1] - ni[j-1]) + uq[j] (nq[j+1] - nq[j-1])``
 
 which is ``Re{conj(U) (N[j+1] - N[j-1])}``. It is positive when the node's beam
-lags the upstream sum, so a positive error shortens the delay.
+lags the upstream sum, so a positive error shortens the delay. This holds while
+the node's weights put its beam in phase with the upstream sum.
 
 Sample ``j`` *counts* when ``v[j]`` is 1 and ``LOOP_CTRL[b].ENABLE`` was 1 in
 the cycle that ends at edge ``j``. A write of ``LOOP_CTRL[b]`` at edge ``W``
@@ -178,7 +179,7 @@ that ``ENABLE`` is 1 in the cycle before that edge:
 
 Samples after ``j`` count towards the next window. ``E`` fits in 34 bits for
 ``K = 13``. The update is a change of beam ``b`` for the engine, so its last
-channel reaches the correlator input at edge ``j + 6 + 18``.
+channel reaches the correlator input by edge ``j + 6 + 19``.
 
 Register port and resets
 ------------------------
@@ -221,7 +222,7 @@ The ``cfg_clk`` side has four states:
 
 ``cfg_rst_n`` returns the side to idle and clears its acknowledge
 synchronizer and read-data register, as the ``cfg_clk`` copy of ``rst_n``
-does for the latter two. Because ``done`` holds ``cfg_ack``
+does for the acknowledge synchronizer alone. Because ``done`` holds ``cfg_ack``
 through ``rst_n`` until the host drops its request, a finished access is never
 repeated, and because ``idle`` waits for the synchronized acknowledge to be
 low, an old acknowledge is never taken for a new request.
@@ -259,7 +260,7 @@ Latency
      - 3
      - 4
    * - ``BASE[b]`` change to the correlator input, last channel
-     - 18
+     - 19
      - 20
    * - sample port to tile output, ``COMMON = 0``, ``fine = 0``
      - 11
@@ -268,11 +269,14 @@ Latency
      - 9
      -
 
-The 18 cycles of the loop path are: the engine reads the last channel at
+Along the loop path the engine reads the last channel at
 ``W + 8``, the tile's load register takes the set at ``W + 9``, the
 read-address register, the data and tap registers, two interpolator stages and
 two weight stages follow, and the two adder-tree stages bring the node sum to
-the centre add at ``W + 18``.
+the centre add at ``W + 18``. A ``TAP_WRITE[b]`` that meets the refresh takes
+one of the engine's reads, which makes it ``W + 19``. The bench's
+``bench_loop_latency_max`` (``test=refresh``) measures this figure from each
+loop update.
 
 Scan and clock gating
 ---------------------

@@ -36,7 +36,7 @@ check took it from the same run.
 | sample clock at SS 0.63 V 100 C | 833.3 ps | tile setup +111.8 ps at SS, hold +3.8 ps at FF; top setup +1.9 ps at SS, hold +6.4 ps at FF; flat (both levels' netlists) setup +1.9 ps at SS, hold +0.8 ps at FF | tile setup +111.8 ps, hold +3.9 ps; top setup +1.9 ps, hold +6.5 ps; flat setup +1.9 ps, hold +0.9 ps |
 | throughput | 1 sum per cycle | 1.000 (bench `test=workload`) | 1.000 |
 | partial sums in to out | at most 4 cycles | 3 (bench `test=limits`) | 3 |
-| delay-word update to correlator input | at most 20 cycles | 19 (bench `test=refresh`) | 19 |
+| delay-word update to correlator input | at most 20 cycles | 19 (`bench_loop_latency_max`, bench `test=refresh`) | 19 |
 | register-file read | 1 cycle | 1 (exact tile latency checked in every bench run) | 1 |
 | scan capture | gates follow their enables | every gate held open by `test_mode` (3,037 of 18,732 top registers take D behind a closed gate) | 0 mismatches of 2,022 tile and 18,732 top registers (`make scan-capture`) |
 | tile size | about 27,000 cells | 20,022 after routing (20,438 synthesized) | the same cells |
