@@ -6,8 +6,8 @@ reviewers who had no part in it and worked concrete cases through it. A
 second review of the plan followed with four more cases (R2-1 to R2-4), and
 writing the specification turned up a few more (S-1 to S-4), and closing the
 top's layout one more (P-1). Release 1.0 went out with one finding open
-(DR-11), which release 1.1 closes, and the work on release 1.1 found one more
-(DR-12). Each row gives the failing case as it stood in the plan, the fix now
+(DR-11), which release 1.1 closes, the work on release 1.1 found one more
+(DR-12), and release 1.2 closes DR-13. Each row gives the failing case as it stood in the plan, the fix now
 in ``plan.rst`` and ``interface.rst``, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -197,14 +197,12 @@ Bench runs are named by their ``+test=`` argument.
        checked on the ECO's top
    * - DR-12
      - With ``test_mode`` high a ``rst_n`` pulse that a ``clk`` edge catches
-       but no ``cfg_clk`` edge, from about two ``clk`` periods before an
-       access's launch edge ``C`` to about one before edge ``C + 4``, resets
-       the ``clk`` side (``armed`` and ``ack_level`` clear), which then waits
-       for the request to drop. The ``cfg_clk`` side never sees the reset and
-       waits for an acknowledge, so ``cfg_ack`` never rises. On the RTL 13 of
-       162 pulse trials fail, all of this class, and the class fails alike on
-       release 1.0's netlists and with the gates on ``scan_en``. With
-       ``test_mode`` low all 162 pass.
+       but no ``cfg_clk`` edge, from an access's launch edge ``C`` to about
+       one ``clk`` period before edge ``C + 4``, resets the ``clk`` side
+       (``armed`` and ``ack_level`` clear), which then waits for the request
+       to drop. The ``cfg_clk`` side never sees the reset and waits for an
+       acknowledge, so ``cfg_ack`` never rises. On the RTL 12 of 162 pulse
+       trials fail, all of this class. With ``test_mode`` low all 162 pass.
      - minor
      - The specification requires a reset in ``test_mode`` to span a rising
        edge of each clock that it resets. The logic stays as it is, because
@@ -212,6 +210,23 @@ Bench runs are named by their ``+test=`` argument.
        chains.
      - ``make test-mode-reset`` (every other pulse class, on the RTL with
        ``test_mode`` high and low, on a mutant that must fail and on the
-       netlists of both releases). ``make test-mode-reset-hazard`` runs
-       every pulse class, fails on the ``clk``-only pulses and stays listed
-       in ``signoff/pending``.
+       netlists). ``make test-mode-reset-hazard`` runs every pulse class,
+       fails on the ``clk``-only pulses and stays listed in
+       ``signoff/pending``.
+   * - DR-13
+     - With ``test_mode`` high a ``rst_n`` pulse within the rule, released
+       less than about two ``clk`` periods before a ``cfg_clk`` edge with
+       ``cfg_req`` high, lets the ``cfg_clk`` side launch at that edge while
+       the ``clk`` side is still in reset. The ``clk`` side then sees the
+       request level high as soon as it leaves reset, never arms, and
+       ``cfg_ack`` stays low until another reset.
+     - serious
+     - In ``test_mode`` the port launches a request only once the first
+       stage of its ``cfg_clk`` ``rst_n`` synchronizer has taken the release,
+       one ``cfg_clk`` edge later. Release 1.2 adds the one gate to release
+       1.1's routed top (``flow/eco_launch.tcl``), with the RTL, bench and
+       reference changes as patches in ``eco/launch/``.
+     - bench ``test_mode`` (a held write across ``rst_n`` pulses over one or
+       two ``cfg_clk`` edges, released at 34 points over a ``cfg_clk``
+       period); ``make test-mode-reset`` (26 long pulses on the RTL, five on
+       the netlists); both fail on release 1.1's RTL

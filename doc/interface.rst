@@ -423,11 +423,11 @@ inside the pulse. For a ``rst_n`` pulse that spans a ``clk`` edge, ``dn_valid``
 is low and ``dn_sum`` zero from the second ``clk`` edge after ``rst_n`` falls,
 and ``dn_valid`` rises after edge ``R + 3``. The ``cfg_clk`` side sees either
 reset at the first ``cfg_clk`` edge inside it, and a pulse that spans no
-``cfg_clk`` edge does not reach that side at all. With ``scan_en`` low the
-clock gates follow their enables, so sums and register values keep their
-function in this mode as well. In release 1.0 the gates' test enables were
-driven by ``test_mode``, which held every gate open, so only the resets,
-``dn_valid`` and the handshake were defined there.
+``cfg_clk`` edge does not reach that side at all. After ``rst_n`` ends, the
+port launches no request before the second ``cfg_clk`` edge, so that the
+``clk`` side, which leaves its reset a register later, sees the request level
+low first. With ``scan_en`` low the clock gates follow their enables, so sums
+and register values keep their function in this mode as well.
 
 In ``test_mode`` every reset must span a rising edge of each clock that it
 resets. ``rst_n`` must be held low across at least one rising edge of ``clk``
@@ -435,8 +435,8 @@ and one of ``cfg_clk``, which for a pulse asynchronous to both clocks means at
 least one ``cfg_clk`` period plus margin. ``cfg_rst_n`` must be held low
 across at least one rising edge of ``cfg_clk``. A ``rst_n`` pulse that a
 ``clk`` edge catches but no ``cfg_clk`` edge breaks this rule. If it falls
-while an access is in flight (from about two ``clk`` periods before the launch
-edge ``C`` to about one ``clk`` period before edge ``C + 4``), the ``clk``
+while an access is in flight (from the launch edge ``C`` to about one ``clk``
+period before edge ``C + 4``), the ``clk``
 side is reset and waits for the request to drop, while the ``cfg_clk`` side
 never sees the reset and waits for an acknowledge. ``cfg_ack`` then stays low
 until a reset that a ``cfg_clk`` edge catches. Outside that window every

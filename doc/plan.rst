@@ -204,8 +204,9 @@ The ``cfg_clk`` side has four states:
    * - idle
      - 0
      - 0
-     - ``cfg_req`` is high, the synchronized acknowledge is low and neither
-       reset is active: to busy
+     - ``cfg_req`` is high, the synchronized acknowledge is low, neither
+       reset is active and, in ``test_mode``, a ``cfg_clk`` edge has passed
+       since ``rst_n`` rose: to busy
    * - busy
      - 0
      - 1
@@ -234,7 +235,10 @@ so the reset reaches the logic at a clock edge both when it starts and when it
 ends. In ``test_mode`` each synchronizer passes its reset input straight
 through, so a short pulse reaches only the domains whose clock edges it
 spans, and ``interface.rst`` requires a reset in that mode to span an edge of
-every clock that it resets. On ``clk``, one further register distributes the
+every clock that it resets. The ``clk`` side then leaves ``rst_n`` one
+register later than the ``cfg_clk`` side and must still see the request level
+low, so in that mode the ``cfg_clk`` side launches no request until the first
+stage of its ``rst_n`` synchronizer has taken the release. On ``clk``, one further register distributes the
 reset to the top logic and the tiles, and each tile registers it once more.
 
 All other registers reset synchronously, so that they can be scan registers

@@ -56,8 +56,10 @@ Each run is a ``+test=`` argument of ``tb/dbf_top_tb.sv``.
      - every register, unmapped addresses, ``ID``, read-only registers, ignored
        ``BASE`` writes, reads and ``LOOP_CTRL`` writes on a loop update edge
    * - ``test_mode``
-     - the reset bypass and the handshake with ``test_mode`` high, and in
-       release 1.1 sums and register values too (see Release 1.1 below)
+     - the reset bypass and the handshake with ``test_mode`` high, with sums
+       and register values (see Release 1.1 below), then a write held across
+       ``rst_n`` pulses over one or two ``cfg_clk`` edges, released at 34
+       points over a ``cfg_clk`` period (see Release 1.2 below)
 
 The tile bench ``tb/dbf_tile_tb.sv`` has four runs (``consecutive``,
 ``one_beam``, ``saturation``, ``reset``) and is an extra bench of the tile's
@@ -303,23 +305,54 @@ them rather than CI.
      - ``test-mode-reset``, ``test-mode-reset-hazard``
      - Short ``rst_n`` and ``cfg_rst_n`` pulses (``rst_n`` 150, 400 and
        700 ps, ``cfg_rst_n`` 0.3, 2 and 8 ns) by class of clock edges spanned
-       and in nine phases of the handshake
+       and in nine phases of the handshake, and 26 long ``rst_n`` pulses over
+       two ``cfg_clk`` edges with a write held across them, released 50 ps to
+       9.5 ns before a ``cfg_clk`` edge, every 100 ps over the last 1.8 ns
        (``tests/test_mode_reset/test_mode_reset_tb.sv``). After each pulse
        ``dn_valid`` and ``dn_sum`` must follow the reset as specified, the
        caught access must complete within the port's limits, and a following
        access must read the expected value. ``test-mode-reset`` runs every
-       pulse class but the ``clk``-only one, on the RTL with ``test_mode``
-       high and low and on the netlists. Register values are checked on the
+       pulse class but the ``clk``-only one and the long pulses, on the RTL
+       with ``test_mode`` high and low and on the netlists (five long pulses
+       there). Register values are checked on the
        RTL and on release 1.1's netlists. ``test-mode-reset-hazard`` runs
        every class on the RTL and fails on the ``clk``-only pulses during an
        access (DR-12). It is not part of ``make checks`` and stays listed in
        ``signoff/pending`` with its figure.
      - A chain stage whose ``dn_valid`` rises one cycle early after a reset
-       (``test-mode-reset-mutant``), and the ``clk``-only pulses
-       (``test-mode-reset-hazard``)
+       (``test-mode-reset-mutant``), release 1.1's RTL on the long pulses
+       (``test-mode-reset-release-hang``, 13 of 26 fail), and the ``clk``-only
+       pulses (``test-mode-reset-hazard``)
      - Timing (zero-delay models, and no pulse edge within 30 ps of a clock
-       edge). Writes caught mid-access, since only ``ID`` reads are in
-       flight. ``cfg_clk`` at exactly 100 MHz, since the bench runs it at
+       edge). Writes caught mid-access by the short pulses, since only ``ID``
+       reads are in flight there. ``cfg_clk`` at exactly 100 MHz, since the bench runs it at
        96.8 MHz to move the phase between the clocks. The netlists take the
        400 ps ``rst_n`` pulse in four phases and the 2 ns ``cfg_rst_n`` pulse
        in two.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the register port wait, in ``test_mode``, for the first
+stage of its ``cfg_clk`` ``rst_n`` synchronizer before it launches a request
+(DR-13), by an ECO that adds one gate to release 1.1's routed top. The tile
+is release 1.1's. The top's configuration ``signoff/dbf_top_launch.toml``
+has the same locked limits, and its design file names the patched copies of
+``eco/launch/``: the RTL (``rtl_launch.patch``), the bench's ``test_mode``
+run with the release sweep (``bench_test_mode_rst.patch``) and the
+reference model's launch rule (``reference_launch.patch``). The reference
+netlist for equivalence is a synthesis of the patched RTL with release 1.1's
+script. The ``[frozen]`` table holds ports, pins, pin order, outline, clock
+tree and placement to release 1.1's database, with the fillers that made
+room for the gate excepted, and the goals allow no cell moved or resized.
+
+The bench's sweep and the long pulses of ``make test-mode-reset`` were
+written from the specification and run on release 1.1's RTL, where the
+bench fails (11 of the 34 releases, 75 to 1,075 ps before a ``cfg_clk``
+edge, get no ``cfg_ack``) and the long pulses fail 13 of 26. On the mended
+RTL both pass, and ``+test=test_mode`` passes with the reference's launch
+rule. Equivalence compares the two netlists in functional mode only
+(``test_mode`` held low), where the gate changes nothing, so the
+``test_mode`` behaviour rests on the bench and ``make test-mode-reset`` on
+the netlists.
+

@@ -44,6 +44,16 @@ module test_mode_reset_tb;
   string phase_names [PHASES] = '{"idle", "before launch", "launch", "busy 1", "busy 2", "busy 3",
                                   "busy 4", "done", "drain"};
 
+  // Long rst_n pulses with a write held across them. Each spans two cfg_clk
+  // edges and ends this many ps before the third, every 100 ps over the last
+  // 1.8 ns and then every 1 ns to a whole cfg_clk period.
+  localparam int RELEASES = 26;
+  localparam logic [11:0] HELD_ADDR = 12'h023;
+  longint release_before [RELEASES] = '{50, 150, 250, 350, 450, 550, 650, 750, 850, 950, 1050, 1150, 1250,
+                                        1350, 1450, 1550, 1650, 1750, 2500, 3500, 4500, 5500, 6500, 7500,
+                                        8500, 9500};
+  longint held_fall [3] = '{300, 2600, 6100};
+
   logic clk = 0;
   logic cfg_clk = 0;
   logic rst_n = 0;
@@ -111,12 +121,16 @@ module test_mode_reset_tb;
   int class_mask = 15;
   int width_mask = 7;
   int phase_mask = (1 << PHASES) - 1;
+  int release_stride = 0;
 
   // results
   int trials = 0;
   int failed_trials = 0;
   int failures [2][4][PHASES];
   int runs [2][4][PHASES];
+  int held_trials = 0;
+  int held_failures = 0;
+  string held_failed = "";
   int trial_errors;
   string trial_notes;
 
@@ -202,6 +216,10 @@ module test_mode_reset_tb;
   // Count of the clk edge at time t, as clk_edges reads just after it.
   function automatic longint clk_index(input longint t);
     clk_index = (t - CLK_FIRST) / CLK_PERIOD + 1;
+  endfunction
+
+  function automatic bit clear_of_clk(input longint t);
+    clear_of_clk = t - previous_clk(t) >= MARGIN && previous_clk(t) + CLK_PERIOD - t >= MARGIN;
   endfunction
 
   // pulse placement
@@ -552,6 +570,82 @@ module test_mode_reset_tb;
     end
   endtask
 
+  // one long rst_n pulse with a write held across it
+  task automatic held_trial(input int index);
+    longint launch_edge;
+    longint start;
+    longint stop;
+    int waited;
+    logic [31:0] value;
+
+    trials = trials + 1;
+    held_trials = held_trials + 1;
+    trial_errors = 0;
+    trial_notes = "";
+    value = 32'h1000 + 32'(131 * index);
+    repeat (2) @(negedge cfg_clk);
+
+    // The write launches at launch_edge and rst_n falls after it. The launch
+    // moves on by whole cfg_clk cycles until both pulse edges are clear of
+    // clk, so that every release point is kept exactly.
+    launch_edge = next_cfg($time + CFG_HALF + MARGIN);
+    while (!clear_of_clk(launch_edge + held_fall[index % 3])
+           || !clear_of_clk(launch_edge + 3 * CFG_PERIOD - release_before[index])) begin
+      launch_edge = launch_edge + CFG_PERIOD;
+    end
+    start = launch_edge + held_fall[index % 3];
+    stop = launch_edge + 3 * CFG_PERIOD - release_before[index];
+    #(launch_edge - CFG_HALF - MARGIN - $time);
+    raise(1, HELD_ADDR, value);
+    pulse_kind = RST;
+    clk_hits = 0;
+    cfg_hits = 0;
+    #(start - $time);
+    counting = 1;
+    rst_n = 0;
+    #(stop - start);
+    rst_n = 1;
+    if (clk_hits == 0 || cfg_hits != 2) begin
+      fail($sformatf("pulse spans %0d clk and %0d cfg_clk edges", clk_hits, cfg_hits));
+    end
+
+    // the held write, performed once after the reset
+    wait_ack(HANG_LIMIT, waited);
+    if (waited < 0) begin
+      fail($sformatf("no cfg_ack within %0d cfg_clk cycles after the pulse", HANG_LIMIT));
+      show_port_state();
+    end else begin
+      if (waited > AFTER_RESET_LIMIT) begin
+        fail($sformatf("cfg_ack %0d cfg_clk cycles after the pulse", waited));
+      end
+      drop("held write");
+    end
+
+    check_sample_domain(1, clk_index(next_clk(start)), clk_index(next_clk(stop)));
+    if (trial_errors == 0) begin
+      if (check_values) begin
+        access(0, HELD_ADDR, 0, 1, value, "STEER[1][1] read after the pulse");
+      end else begin
+        access(0, ID_ADDR, 0, 1, id_value, "ID read after the pulse");
+      end
+    end
+    if (unknown_outputs != 0) begin
+      fail($sformatf("%0d unknown samples of dn_valid or cfg_ack", unknown_outputs));
+      unknown_outputs = 0;
+    end
+    counting = 0;
+
+    $display("trial %0d rst_n %0d ps, write held: falls %.2f cfg_clk cycles after launch, released %0d ps before a cfg_clk edge, spans %0d clk and %0d cfg_clk edges: %0s%0s",
+             trials, stop - start, real'(start - launch_edge) / CFG_PERIOD, release_before[index], clk_hits, cfg_hits,
+             trial_errors == 0 ? "pass" : "FAIL", trial_notes);
+    if (trial_errors != 0) begin
+      failed_trials = failed_trials + 1;
+      held_failures = held_failures + 1;
+      held_failed = $sformatf("%0s %0d", held_failed, release_before[index]);
+      full_reset();
+    end
+  endtask
+
   // summary by reset, pulse class and phase
   task automatic summary();
     string line;
@@ -570,6 +664,13 @@ module test_mode_reset_tb;
         $display("%s", line);
       end
     end
+    if (held_trials != 0) begin
+      line = $sformatf("  rst_n, write held: %0d/%0d failed", held_failures, held_trials);
+      if (held_failures != 0) begin
+        line = {line, ", released (ps before a cfg_clk edge)", held_failed};
+      end
+      $display("%s", line);
+    end
   endtask
 
   initial begin
@@ -581,9 +682,11 @@ module test_mode_reset_tb;
     if ($value$plusargs("classes=%d", value)) class_mask = value;
     if ($value$plusargs("widths=%d", value)) width_mask = value;
     if ($value$plusargs("phases=%d", value)) phase_mask = value;
+    if ($value$plusargs("releases=%d", value)) release_stride = value;
     if ($value$plusargs("expect_id=%h", value)) id_value = value;
-    $display("test_mode %0d, values %0s, resets %0d, classes %0d, widths %0d, phases %0d",
-             test_mode, check_values ? "checked" : "not checked", reset_mask, class_mask, width_mask, phase_mask);
+    $display("test_mode %0d, values %0s, resets %0d, classes %0d, widths %0d, phases %0d, releases %0d",
+             test_mode, check_values ? "checked" : "not checked", reset_mask, class_mask, width_mask, phase_mask,
+             release_stride);
 
     // power-up with both resets held, then the block running
     repeat (4) @(negedge cfg_clk);
@@ -600,6 +703,13 @@ module test_mode_reset_tb;
             if (width_mask[width_index]) trial(kind, pulse_class, phase, width_index);
           end
         end
+      end
+    end
+
+    // +releases=N runs every Nth release point
+    if (release_stride > 0) begin
+      for (int index = 0; index < RELEASES; index += release_stride) begin
+        held_trial(index);
       end
     end
 
