@@ -237,15 +237,19 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/capture.mk
 
+# release 1.2, the ECO on release 1.1's top
+include flow/eco_launch.mk
+
 # sign-off
-# Every level from its RTL to GDS and then the ECO of each, signoff on all
-# four, then the project's own checks on what signoff wrote and the hand-off
-# views of both releases. A level that fails stops neither the other levels
-# nor the checks and views, and is not built again for the views; the target
-# fails if anything did. Four jobs let the top's synthesis run beside the
-# tile's back end, the tile's sign-off and ECO beside the top's back end, and
-# the top's ECO beside its release sign-off. The checks and views of both
-# releases then run side by side.
+# Every level from its RTL to GDS, then the ECOs of releases 1.1 and 1.2 on
+# the routed databases, sign-off of the current release's tile (release 1.1's)
+# and top (release 1.2's), the project's own checks on what signoff wrote and
+# the hand-off views. A level that fails stops neither the other level nor the
+# checks and views, and is not built again for the views; the target fails if
+# anything did. Four jobs let the top's synthesis run beside the tile's back
+# end, and the tile's ECO and sign-off beside the top's back end and ECOs.
+# The sign-off of releases 1.0 and 1.1 (signoff-tile, signoff-top,
+# signoff-top-eco) and their checks are left out.
 SIGNOFF_CORES ?= 8
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-levels signoff-tile signoff-top
@@ -256,7 +260,7 @@ signoff-tile: build/dbf_tile/final.gds
 signoff-top: build/dbf_top/final.gds build/dbf_tile/final.gds views-tile
 	signoff run signoff/dbf_top.toml -j $(SIGNOFF_CORES) --out build/signoff/dbf_top
 
-signoff-levels: signoff-tile signoff-top signoff-tile-eco signoff-top-eco
+signoff-levels: signoff-tile-eco signoff-top-launch
 
 .PHONY: handoff-release
 handoff-release:
@@ -265,5 +269,5 @@ handoff-release:
 signoff:
 	@rc=0; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-levels || rc=1; \
-	$(MAKE) -k -j5 checks checks-eco test-eco-checks handoff-release handoff-eco || rc=1; \
+	$(MAKE) -k -j5 checks-launch test-eco-checks handoff-launch || rc=1; \
 	echo "make signoff: exit $$rc"; exit $$rc

@@ -27,12 +27,12 @@ CAPTURE_CASES = $(CHECKS)/capture_cases
 test-scan-capture: $(CELL_MODELS)
 	@rm -rf $(CAPTURE_CASES)
 	@mkdir -p $(CAPTURE_CASES)
-	! $(SCAN_CAPTURE) --top dbf_tile --netlist $(TILE_NETLIST_final) --chains 4 \
+	! $(SCAN_CAPTURE) --top dbf_tile --netlist build/dbf_tile/final.v --chains 4 \
 		--out $(CAPTURE_CASES)/tile > $(CAPTURE_CASES)/tile.txt 2>&1
 	grep -q "^FAIL mismatches: [1-9]" $(CAPTURE_CASES)/tile.txt
 	grep -q "^SCAN CAPTURE FAIL: mismatches$$" $(CAPTURE_CASES)/tile.txt
 
-	! $(SCAN_CAPTURE) --top dbf_top --netlist $(TOP_NETLIST_final) --block $(TILE_NETLIST_final) --chains 7 \
+	! $(SCAN_CAPTURE) --top dbf_top --netlist build/dbf_top/final.v --block build/dbf_tile/final.v --chains 7 \
 		--models $(SRAM_MODELS) --out $(CAPTURE_CASES)/top > $(CAPTURE_CASES)/top.txt 2>&1
 	grep -q "^FAIL mismatches: [1-9]" $(CAPTURE_CASES)/top.txt
 	grep -q "^SCAN CAPTURE FAIL: mismatches$$" $(CAPTURE_CASES)/top.txt

@@ -166,10 +166,10 @@ gate-test-enable-top:
 	@mkdir -p $(CHECKS)
 	$(call GATE_CHECK,$(TOP_DB)) $(CHECK_LOG)
 
-# It must fail on release 1.0's signed-off tile and on a missing database.
+# It must fail on release 1.0's routed tile and on a missing database.
 test-gate-test-enable:
 	@mkdir -p $(CHECKS)/cases
-	! $(call GATE_CHECK,build/signoff/dbf_tile/layout/final.odb) > $(CHECKS)/cases/gate_release.txt 2>&1
+	! $(call GATE_CHECK,build/dbf_tile/final.odb) > $(CHECKS)/cases/gate_release.txt 2>&1
 	grep -q "^FAIL test_mode: 44 gates" $(CHECKS)/cases/gate_release.txt
 	! $(call GATE_CHECK,$(CHECKS)/cases/missing.odb) > $(CHECKS)/cases/gate_missing.txt 2>&1
 	grep -q "^FAIL database" $(CHECKS)/cases/gate_missing.txt

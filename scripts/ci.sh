@@ -9,9 +9,8 @@ mkdir -p "$out"
 
 declare -A commands=(
   [model]="python3 -m pytest -q tests/test_model.py"
-  [function-top]="signoff run signoff/dbf_top.toml --only lock,design,bench,coverage,mutants --out $out/function_top"
-  [function-tile]="signoff run signoff/dbf_tile.toml --only lock,design,bench,coverage,mutants --out $out/function_tile"
-  [function-eco]="make eco-sources && signoff run signoff/dbf_tile_eco.toml --only lock,design --out $out/function_tile_eco && signoff run signoff/dbf_top_eco.toml --only lock,design,bench --out $out/function_top_eco"
+  [function-top]="make launch-sources && signoff run signoff/dbf_top_launch.toml --only lock,design,bench,coverage,mutants --out $out/function_top"
+  [function-tile]="signoff run signoff/dbf_tile_eco.toml --only lock,design,bench,coverage,mutants --out $out/function_tile"
   [flow]="make ci-tile early-tile early-top TILE_VIEW_SOURCE=placed"
   [checks]="make test-checks"
 )
@@ -26,7 +25,7 @@ done
 
 passed=0
 failed=0
-for name in model checks function-top function-tile function-eco flow; do
+for name in model checks function-top function-tile flow; do
   if wait "${jobs[$name]}"; then
     echo "PASS  $name"
     passed=$((passed + 1))

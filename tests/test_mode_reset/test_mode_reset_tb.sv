@@ -421,6 +421,24 @@ module test_mode_reset_tb;
   endtask
 
   // one trial
+  // sample domain after a pulse, then a read from idle
+  task automatic after_pulse(input bit clk_seen, input longint start, input longint stop, input logic [11:0] addr,
+                             input logic [31:0] value, input string name);
+    check_sample_domain(clk_seen, clk_index(next_clk(start)), clk_index(next_clk(stop)));
+    if (trial_errors == 0) begin
+      if (check_values) begin
+        access(0, addr, 0, 1, value, {name, " read after the pulse"});
+      end else begin
+        access(0, ID_ADDR, 0, 1, id_value, "ID read after the pulse");
+      end
+    end
+    if (unknown_outputs != 0) begin
+      fail($sformatf("%0d unknown samples of dn_valid or cfg_ack", unknown_outputs));
+      unknown_outputs = 0;
+    end
+    counting = 0;
+  endtask
+
   task automatic trial(input int kind, input int pulse_class, input int phase, input int width_index);
     longint width;
     longint launch_edge;
@@ -544,19 +562,7 @@ module test_mode_reset_tb;
     end
 
     // sample domain, then an access from idle
-    check_sample_domain(clk_seen, clk_index(next_clk(start)), clk_index(next_clk(stop)));
-    if (trial_errors == 0) begin
-      if (check_values) begin
-        access(0, STEER_ADDR, 0, 1, clk_seen ? 32'd0 : STEER_MARK, "STEER[0] read after the pulse");
-      end else begin
-        access(0, ID_ADDR, 0, 1, id_value, "ID read after the pulse");
-      end
-    end
-    if (unknown_outputs != 0) begin
-      fail($sformatf("%0d unknown samples of dn_valid or cfg_ack", unknown_outputs));
-      unknown_outputs = 0;
-    end
-    counting = 0;
+    after_pulse(clk_seen, start, stop, STEER_ADDR, clk_seen ? 32'd0 : STEER_MARK, "STEER[0]");
 
     $display("trial %0d %0s %0d ps, %0s, %0s: starts %.2f cfg_clk cycles after launch, spans %0d clk and %0d cfg_clk edges: %0s%0s",
              trials, kind == RST ? "rst_n" : "cfg_rst_n", width, class_names[pulse_class], phase_names[phase],
@@ -621,19 +627,7 @@ module test_mode_reset_tb;
       drop("held write");
     end
 
-    check_sample_domain(1, clk_index(next_clk(start)), clk_index(next_clk(stop)));
-    if (trial_errors == 0) begin
-      if (check_values) begin
-        access(0, HELD_ADDR, 0, 1, value, "STEER[1][1] read after the pulse");
-      end else begin
-        access(0, ID_ADDR, 0, 1, id_value, "ID read after the pulse");
-      end
-    end
-    if (unknown_outputs != 0) begin
-      fail($sformatf("%0d unknown samples of dn_valid or cfg_ack", unknown_outputs));
-      unknown_outputs = 0;
-    end
-    counting = 0;
+    after_pulse(1, start, stop, HELD_ADDR, value, "STEER[1][1]");
 
     $display("trial %0d rst_n %0d ps, write held: falls %.2f cfg_clk cycles after launch, released %0d ps before a cfg_clk edge, spans %0d clk and %0d cfg_clk edges: %0s%0s",
              trials, stop - start, real'(start - launch_edge) / CFG_PERIOD, release_before[index], clk_hits, cfg_hits,
