@@ -73,3 +73,22 @@ dbf_top_eco,setup_slack_ns,0.001858
 dbf_top_eco,synth_cells,19432
 dbf_top_eco,timed_endpoints,18310
 dbf_top_eco,wire_length_um,309490
+dbf_top_launch,bench_cycles,20443
+dbf_top_launch,bench_loop_latency_max,19
+dbf_top_launch,bench_steady_end_ns,17050
+dbf_top_launch,bench_steady_start_ns,15882
+dbf_top_launch,bench_sums_per_cycle,1
+dbf_top_launch,bench_up_to_dn_cycles,3
+dbf_top_launch,cell_area_um2,3576.08
+dbf_top_launch,core_area_um2,68692.1
+dbf_top_launch,die_area_um2,69979.9
+dbf_top_launch,excepted_endpoints,6211
+dbf_top_launch,exceptions,17
+dbf_top_launch,hold_slack_ns,0.006554
+dbf_top_launch,max_delays_ns,12.5
+dbf_top_launch,period_ns,0.833333
+dbf_top_launch,power_mw,188.31
+dbf_top_launch,setup_slack_ns,0.001964
+dbf_top_launch,synth_cells,19381
+dbf_top_launch,timed_endpoints,18310
+dbf_top_launch,wire_length_um,309498

@@ -27,8 +27,7 @@ reason = "the flow swaps the top's own registers for scan registers at the floor
 [frozen]
 start = "build/dbf_top_eco/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_675_3562", "FILLER_675_3564", "FILLER_675_3566", "FILLER_675_3568"]
-reason = "a placement ECO of one gate: every start cell but the fillers that make room for it keeps its master and place, and the ports, pins, outline and clock tree stay as signed off. netlist and logic are left out, since the launch term changes function by design, and base_layers, since a cell is added. layers is left out, since the rerouted nets use M2 to M7 like the rest of the top. The four fillers excepted are the run beside the launch gate that the new gate replaces, exactly its width"
+reason = "a placement ECO of one gate: every start cell keeps its master and place (the four fillers whose run the gate takes are fill, which placement does not compare), and the ports, pins, outline and clock tree stay as signed off. netlist and logic are left out, since the launch term changes function by design, and base_layers, since a cell is added. layers is left out, since the rerouted nets use M2 to M7 like the rest of the top."
 
 [[goal]]
 figure = "cells_moved"
@@ -44,5 +43,5 @@ max = 1
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 0
 
