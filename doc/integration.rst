@@ -7,23 +7,25 @@ eight channel samples per cycle of a 1.2 GHz clock and passes two beams'
 partial sums on to the next node chip. Ports and registers are specified in
 ``interface.rst``.
 
-Release 1.1 is release 1.0 with the test enable of every clock gate moved
-from ``test_mode`` to ``scan_en`` (see Test). It is a metal-only ECO on
-release 1.0's routed databases at both levels, which adds, removes, moves and
-resizes no cell. Outline, pins, cells and clock tree are therefore those of
-release 1.0, and only wires differ. Beside the ``scan_en`` and ``test_mode``
-nets that changed loads, the router also moved some neighbouring wires. The
-records of the ECO are ``runs/eco-tile-1.rst`` and ``runs/eco-top-1.rst``.
+Release 1.2 is the current design. It is release 1.1 with one gate added
+to the top, so that in ``test_mode`` the register port launches a request
+only from the second ``cfg_clk`` edge after ``rst_n`` rises (DR-13 in
+``design_review.rst``). The tile is release 1.1's. Release 1.1 moved the test
+enable of every clock gate from ``test_mode`` to ``scan_en`` (see Test) by a
+metal-only ECO on release 1.0's routed databases at both levels. Outline,
+pins and clock tree are therefore release 1.0's. Beside the nets that changed
+loads, the router also moved some neighbouring wires. The ECOs are recorded
+in ``runs/eco-tile-1.rst``, ``runs/eco-top-1.rst`` and
+``runs/eco-top-launch-1.rst``.
 
-The timing, power and IR figures below are release 1.0's. They come from its
-release run (``runs/release-1.0.rst``), one ``make signoff`` from a clean
-checkout, which signed off both levels. Other runs are named where they are
-used, and all are recorded in ``runs/``.
-
-In release 1.1's run (``runs/release-1.1.rst``) both ECO levels signed off.
-Setup at SS is unchanged (+111.8 ps in the tile, +1.9 ps at the top, +1.9 ps
-flat), hold at FF moved by 0.1 ps (+3.9, +6.5 and +0.9 ps flat), and IR drop
-and power are release 1.0's.
+The timing, power and IR figures below are release 1.0's, from its release
+run (``runs/release-1.0.rst``), one ``make signoff`` from a clean checkout,
+which signed off both levels. Other runs are named where they are used, and
+all are recorded in ``runs/``. In the development build of release 1.2
+(``runs/eco-top-launch-1.rst``) the top signed off with setup +2.0 ps at SS
+and hold +6.6 ps at FF (flat +2.0 ps and +0.9 ps), the tile as in release 1.1
+(+111.8 ps and +3.9 ps), and IR drop and power as release 1.0's. Release 1.2
+has not yet been through a clean ``make signoff``.
 
 Pins
 ----
@@ -205,13 +207,11 @@ Test
 
 ``test_mode`` is for scan test only and must be low in operation. With it
 high the reset synchronizers pass the resets straight through. ``scan_en``
-selects the scan input of every scan register and, in release 1.1, holds
-every clock gate open. The tester shifts at 100 MHz on both clocks with
+selects the scan input of every scan register and holds every clock gate
+open. The tester shifts at 100 MHz on both clocks with
 ``test_mode`` and ``scan_en`` high, and captures with ``scan_en`` low and
-``test_mode`` still high. In a capture cycle each gate of release 1.1 follows
-its own enable, so scan test exercises the gates' enable logic. Release 1.0
-has the test enables on ``test_mode``, so its gates stay open in capture as
-well and every gated register loads. Neither timing mode times a change of
+``test_mode`` still high. In a capture cycle each gate follows its own
+enable, so scan test exercises the gates' enable logic. Neither timing mode times a change of
 ``scan_en``, because both hold it constant.
 
 .. list-table::
@@ -266,18 +266,13 @@ its own clock edge.
 Known limits
 ------------
 
-* In release 1.0 ``test_mode`` holds every clock gate open, because it drives
-  the test enable of every gate. In capture cycles every gated register
-  loads, so the gates' enable logic is not exercised by scan test and its
-  faults are not covered. Release 1.1 removes this limit by driving the test
-  enables from ``scan_en``.
 * In ``test_mode`` the resets bypass their synchronizers. A ``rst_n`` pulse
-  that a ``clk`` edge catches but no ``cfg_clk`` edge, during a register
-  access, leaves ``cfg_ack`` low until a reset that a ``cfg_clk`` edge
-  catches. The logic is not changed for it. Instead ``interface.rst``
-  (Resets) requires a reset in ``test_mode`` to span a rising edge of each
-  clock that it resets, which a ``rst_n`` pulse of more than one ``cfg_clk``
-  period always does. Both releases behave alike here.
+  that a ``clk`` edge catches but no ``cfg_clk`` edge, while a register
+  access is in flight, leaves ``cfg_ack`` low until a reset that a
+  ``cfg_clk`` edge catches. The logic is not changed for it. Instead
+  ``interface.rst`` (Resets) requires a reset in ``test_mode`` to span a
+  rising edge of each clock that it resets, which a ``rst_n`` pulse of more
+  than one ``cfg_clk`` period always does.
 * The margins are thin. Setup at SS is +1.9 ps on the readback register
   ``u_regs.rdata_held[8]``, and flat hold at FF is +0.8 ps on a scan input
   inside ``u_tile0`` and ``u_tile4``. Three registers are clocked late on
@@ -301,18 +296,15 @@ Known limits
 Hand-off views
 --------------
 
-Each release has its own folder of views. ``make handoff`` writes release
-1.0's under ``build/handoff/dbf_tile/`` and ``build/handoff/dbf_top/`` from
-each level's final database (``build/LEVEL/final.odb``, ``final.def``,
-``final.v`` and ``final.gds``). In release 1.0's release run every view below
-was built and passed its check (``runs/release-1.0.rst``). ``make
-handoff-eco`` writes release 1.1's the same way under ``build/handoff_eco/``
-from the ECO's databases (``build/dbf_tile_eco/`` and ``build/dbf_top_eco/``),
-the top's with the ECO tile's views. ``make signoff`` builds both sets beside
-the checks, from what its levels left. The tile's Liberty, LEF and SPEF are
+``make handoff-launch`` writes the current release's views under
+``build/handoff_launch/dbf_tile/`` and ``build/handoff_launch/dbf_top/`` from
+each level's final database (``final.odb``, ``final.def``, ``final.v`` and
+``final.gds`` in ``build/dbf_tile_eco/`` and ``build/dbf_top_launch/``).
+``make signoff`` builds them beside the checks, from what its levels left.
+In the development build of release 1.2 every view below was built and
+passed its check (``runs/eco-top-launch-1.rst``). The tile's Liberty, LEF and SPEF are
 the views that the top was built and signed off with, made by
-``flow/views_tile.tcl`` (``make views-tile``, ``views-tile-eco`` for release
-1.1), and are copied. The top's are made by ``flow/handoff_views.tcl``.
+``flow/views_tile.tcl`` (``make views-tile-eco``), and are copied. The top's are made by ``flow/handoff_views.tcl``.
 Every Liberty view is written by ``write_timing_model`` in an OpenROAD session
 of its own that holds only its corner's libraries, because with several
 corners loaded the fast view would get the slow clock-to-output and hide hold.

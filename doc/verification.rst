@@ -255,11 +255,11 @@ them, it failed on release 1.0's netlists (the first gate-level run above).
 The tile's configuration has no such run, since the tile bench holds
 ``test_mode`` low.
 
-``make signoff`` runs the project's own checks on both releases, release
-1.0's into ``build/checks`` and release 1.1's into ``build/checks-eco``. Three
-checks are new with release 1.1. The failing cases of the first two need
-release 1.0's signed-off databases and netlists, so ``make signoff`` runs
-them rather than CI.
+Three checks are new with release 1.1. ``make signoff`` runs them with the
+others on the current release (``make checks-launch``, into
+``build/checks-launch``), and their failing cases on release 1.0's routed
+netlists and database (``make test-eco-checks``), which only a full build
+has, so CI does not run them.
 
 .. list-table::
    :header-rows: 1

@@ -438,3 +438,13 @@ routed databases.
      - 0 router markers, drc passes
      - 3,576.0
      - release-1.1.rst
+   * - eco-top-launch-1
+     - dbf_top
+     - launch gate for test_mode resets, one-gate placement ECO in the development build: SIGNOFF PASS
+     - +2.0
+     - 0.0
+     - +6.6
+     - 0
+     - 0 router markers, drc passes
+     - 3,576.1
+     - eco-top-launch-1.rst
