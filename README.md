@@ -20,7 +20,7 @@ low first (finding DR-13). The change is an ECO that adds one gate to release
 model changes as patches in `eco/launch/`. The tile is release 1.1's.
 In the development build of `ca16646` (`runs/eco-top-launch-1.rst`) it gave
 SIGNOFF PASS at `dbf_tile_eco` and `dbf_top_launch`, with one cell added and
-none removed, moved or resized, and every one of the project's own checks
+none removed, moved or resized, and every own check of `make checks-launch`
 passed on it. No clean `make signoff` of release 1.2 has been run yet, so it
 is signed off in the development build only.
 
