@@ -223,8 +223,9 @@ Access timing in the sample domain
 
 The block samples ``cfg_req`` on the rising edge of ``cfg_clk``. Let ``C`` be
 the first such edge at which ``cfg_req`` is high, the port is idle, both
-resets are inactive, and the port's synchronized acknowledge is low; the
-request is launched at ``C``. In a zero-delay simulation in which no ``clk``
+resets are inactive (in ``test_mode``, ``rst_n`` also at the ``cfg_clk`` edge
+before), and the port's synchronized acknowledge is low; the request is
+launched at ``C``. In a zero-delay simulation in which no ``clk``
 edge coincides with a ``cfg_clk`` edge and a ``cfg_clk`` period is longer than
 three ``clk`` periods, the access is performed at the third
 rising edge of ``clk`` after ``C`` (called the *access edge* below): a write
@@ -423,11 +424,12 @@ inside the pulse. For a ``rst_n`` pulse that spans a ``clk`` edge, ``dn_valid``
 is low and ``dn_sum`` zero from the second ``clk`` edge after ``rst_n`` falls,
 and ``dn_valid`` rises after edge ``R + 3``. The ``cfg_clk`` side sees either
 reset at the first ``cfg_clk`` edge inside it, and a pulse that spans no
-``cfg_clk`` edge does not reach that side at all. After ``rst_n`` ends, the
-port launches no request before the second ``cfg_clk`` edge, so that the
-``clk`` side, which leaves its reset a register later, sees the request level
-low first. With ``scan_en`` low the clock gates follow their enables, so sums
-and register values keep their function in this mode as well.
+``cfg_clk`` edge does not reset that side (it can only hold off a launch at
+the next ``cfg_clk`` edge). The ``test_mode`` condition in the definition of
+the launch edge ``C`` is there because the ``clk`` side leaves its reset a
+register later and must see the request level low first. With ``scan_en``
+low the clock gates follow their enables, so sums and register values keep
+their function in this mode as well.
 
 In ``test_mode`` every reset must span a rising edge of each clock that it
 resets. ``rst_n`` must be held low across at least one rising edge of ``clk``
