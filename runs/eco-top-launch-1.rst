@@ -103,10 +103,28 @@ nets_rerouted                                    5
 verdict                   PASS                   PASS
 ========================  =====================  ====================
 
-The release 1.1 column is that of ``runs/eco-top-1.rst``. The worst setup
-paths at FF and in shift moved to other endpoints (``up_valid`` to
-``u_chain.upstream[0]``, ``cfg_req`` to a clock gate's enable); why they
-read better after a change this small was not looked into.
+The release 1.1 column is that of ``runs/eco-top-1.rst``. Its setup rows at
+FF and in shift equal, to 0.1 ps, release 1.1's worst output setup below,
+whose path ends at an output port; this run's rows are the register setup
+check alone, so the two columns do not compare there. ``signoff run
+signoff/dbf_top_eco.toml --only timing`` on release 1.1's routed top in this
+build, with the same signoff (1.6d), read each item within 1 ps of release
+1.2:
+
+=============================  ===================  ===================
+item                           release 1.1          release 1.2
+=============================  ===================  ===================
+setup, func, FF (ps)           262.6                263.4
+output setup, func, FF (ps)    246.4                245.6
+setup, shift, SS (ps)          4743.3               4743.2
+output setup, shift, SS (ps)   4693.4               4693.6
+=============================  ===================  ===================
+
+The worst register setup paths are the same in both: ``up_valid`` to
+``u_chain.upstream[0]`` at FF and ``cfg_req`` to a clock gate's enable in
+shift. The worst output setup path is ``u_chain.dn_sum[58]`` to
+``dn_sum[58]`` at FF and ``u_port_host.state[1]`` to ``cfg_rdata[10]`` in
+shift.
 
 The project's own checks
 ------------------------
