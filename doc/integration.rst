@@ -21,11 +21,11 @@ in ``runs/eco-tile-1.rst``, ``runs/eco-top-1.rst`` and
 The timing, power and IR figures below are release 1.0's, from its release
 run (``runs/release-1.0.rst``), one ``make signoff`` from a clean checkout,
 which signed off both levels. Other runs are named where they are used, and
-all are recorded in ``runs/``. In the development build of release 1.2
-(``runs/eco-top-launch-1.rst``) the top signed off with setup +2.0 ps at SS
-and hold +6.6 ps at FF (flat +2.0 ps and +0.9 ps), the tile as in release 1.1
-(+111.8 ps and +3.9 ps), and IR drop and power as release 1.0's. Release 1.2
-has not yet been through a clean ``make signoff``.
+all are recorded in ``runs/``. In release 1.2's run
+(``runs/release-1.2.rst``, one ``make signoff`` from a clean checkout of
+``ac24d99``) the top signed off with setup +2.0 ps at SS and hold +6.6 ps at
+FF (flat +2.0 ps and +0.9 ps), the tile as in release 1.1 (+111.8 ps and
++3.9 ps), and IR drop and power as release 1.0's.
 
 Pins
 ----
@@ -301,8 +301,8 @@ Hand-off views
 each level's final database (``final.odb``, ``final.def``, ``final.v`` and
 ``final.gds`` in ``build/dbf_tile_eco/`` and ``build/dbf_top_launch/``).
 ``make signoff`` builds them beside the checks, from what its levels left.
-In the development build of release 1.2 every view below was built and
-passed its check (``runs/eco-top-launch-1.rst``). The tile's Liberty, LEF and SPEF are
+In release 1.2's run every view below was built and passed its check
+(``runs/release-1.2.rst``). The tile's Liberty, LEF and SPEF are
 the views that the top was built and signed off with, made by
 ``flow/views_tile.tcl`` (``make views-tile-eco``), and are copied. The top's are made by ``flow/handoff_views.tcl``.
 Every Liberty view is written by ``write_timing_model`` in an OpenROAD session

@@ -343,8 +343,9 @@ run with the release sweep (``bench_test_mode_rst.patch``) and the
 reference model's launch rule (``reference_launch.patch``). The reference
 netlist for equivalence is a synthesis of the patched RTL with release 1.1's
 script. The ``[frozen]`` table holds ports, pins, pin order, outline, clock
-tree and placement to release 1.1's database, with the fillers that made
-room for the gate excepted, and the goals allow no cell moved or resized.
+tree and placement to release 1.1's database with no exception (placement
+does not compare fill, and the gate took the place of four fillers), and the
+goals allow at most one cell added and none removed, moved or resized.
 
 The bench's sweep and the long pulses of ``make test-mode-reset`` were
 written from the specification and run on release 1.1's RTL, where the
@@ -355,4 +356,13 @@ rule. Equivalence compares the two netlists in functional mode only
 (``test_mode`` held low), where the gate changes nothing, so the
 ``test_mode`` behaviour rests on the bench and ``make test-mode-reset`` on
 the netlists.
+
+The top's mutants on the patched sources leave three survivors in control:
+90 and 94 as above, and 103, which is the change of top 101 (``ack_sync``
+stuck at 1 in ``ack_confirmed``) numbered anew in the patched
+``cfg_port_host.sv``. ``register_port.sby`` was written for and run on
+release 1.0's sources only and has not been run on the patched ones. With
+``test_mode`` low the added ``released`` term is constant 1, so by reading
+the patch the port's logic there is release 1.0's; the proof's argument
+stands on that reading, not on a run.
 

@@ -448,3 +448,13 @@ routed databases.
      - 0 router markers, drc passes
      - 3,576.1
      - eco-top-launch-1.rst
+   * - release-1.2
+     - both current
+     - make signoff from a clean checkout of ac24d99: SIGNOFF PASS at dbf_tile_eco and dbf_top_launch
+     - +2.0
+     - 0.0
+     - +6.6
+     - 0
+     - 0 router markers, drc passes
+     - 3,576.1
+     - release-1.2.rst

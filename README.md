@@ -18,11 +18,12 @@ a request only from the second `cfg_clk` edge after `rst_n` rises, so that the
 low first (finding DR-13). The change is an ECO that adds one gate to release
 1.1's routed top (`flow/eco_launch.tcl`), with the RTL, bench and reference
 model changes as patches in `eco/launch/`. The tile is release 1.1's.
-In the development build of `ca16646` (`runs/eco-top-launch-1.rst`) it gave
-SIGNOFF PASS at `dbf_tile_eco` and `dbf_top_launch`, with one cell added and
-none removed, moved or resized, and every own check of `make checks-launch`
-passed on it. No clean `make signoff` of release 1.2 has been run yet, so it
-is signed off in the development build only.
+Release 1.2 is commit `ac24d99`, signed off by one `make signoff` from a
+clean checkout of that commit (`runs/release-1.2.rst`): SIGNOFF PASS at
+`dbf_tile_eco` (29 passed) and `dbf_top_launch` (31 passed), with one cell
+added and none removed, moved or resized, every own check of
+`make checks-launch` passed, every bad case of `make test-eco-checks`
+failed as it must, and every view of `make handoff-launch` passed its check.
 
 Release 1.1 is commit `004293f`: every clock gate's test enable moved from
 `test_mode` to `scan_en` by a metal-only ECO on release 1.0's routed
@@ -39,13 +40,14 @@ at those commits.
 ## Targets and results
 
 The release 1.1 column is as that release's run recorded it
-(`runs/release-1.1.rst`). The release 1.2 column comes from the development
-build of `ca16646` (`runs/eco-top-launch-1.rst`), which built releases 1.0 and
-1.1 again from their scripts, then the ECO of release 1.2, and signed off
-`dbf_tile_eco` and `dbf_top_launch`. A row that names a bench run or check
-took it from the same run.
+(`runs/release-1.1.rst`), the release 1.2 column as its run recorded it
+(`runs/release-1.2.rst`), which built releases 1.0 and 1.1 again from their
+scripts, then the ECO of release 1.2, and signed off `dbf_tile_eco` and
+`dbf_top_launch`. Its final DEFs equal those of the development build
+(`runs/eco-top-launch-1.rst`). A row that names a bench run or check took it
+from the same run.
 
-| target | required | release 1.1 (`004293f`) | release 1.2 (`ca16646`, development build) |
+| target | required | release 1.1 (`004293f`) | release 1.2 (`ac24d99`) |
 |---|---|---|---|
 | sample clock at SS 0.63 V 100 C | 833.3 ps | tile setup +111.8 ps at SS, hold +3.9 ps at FF; top setup +1.9 ps at SS, hold +6.5 ps at FF; flat (both levels' netlists) setup +1.9 ps at SS, hold +0.9 ps at FF | tile as release 1.1; top setup +2.0 ps, hold +6.6 ps; flat setup +2.0 ps, hold +0.9 ps |
 | throughput | 1 sum per cycle | 1.000 (bench `test=workload`) | 1.000 |
@@ -78,8 +80,8 @@ Closed: the specification and review table (`doc/`), the bit-exact model
 (`model/`), the RTL of release 1.0 (frozen, `runs/rtl-freeze.rst`) with the
 patches of releases 1.1 and 1.2, the self-checking testbench (twelve runs at
 the top, plus a tile bench), both levels from RTL to GDS, the ECOs of
-releases 1.1 and 1.2, and sign-off of the current tile and top in the
-development build. The project's own checks pass on the current release's
+releases 1.1 and 1.2, and sign-off of the current tile and top by one
+`make signoff` from a clean checkout (`runs/release-1.2.rst`). The project's own checks pass on the current release's
 netlists and databases: flat timing at SS and FF, scan shift through every
 chain of both levels, the four-state reset simulation on the RTL and the
 netlists, the SLVT and hold-buffer shares, register-file read slack, the IR
@@ -90,11 +92,9 @@ release 1.1's RTL for the long pulses, release 1.0's netlists and tile for
 scan capture and the test-enable query. `make handoff-launch` builds every view of
 both levels, and each Liberty view agrees with its routed level within 2 ps on
 the inputs and on output setup at every port (top +1.04 ps at most,
-`doc/integration.rst`).
+`runs/release-1.2.rst`; the views are described in `doc/integration.rst`).
 
 Open, and known limits:
-- Release 1.2 has not been through a clean `make signoff`; its figures come
-  from the development build.
 - The margins are thin. Setup at SS is +2.0 ps on the readback register
   `u_regs.rdata_held[8]`, whose multiplexer is a chain of about twenty levels,
   and flat hold at FF is +0.9 ps on a scan input inside two tiles, where the
@@ -113,6 +113,10 @@ Open, and known limits:
   and fails; it stays listed in `signoff/pending`.
 - Equivalence is proved in functional mode only, so the launch gate's
   `test_mode` behaviour rests on the bench and `make test-mode-reset`.
+- The top's control mutant 103 (`ack_sync` stuck at 1, release 1.0's 101
+  in the patched `cfg_port_host.sv`) survives. Its proof,
+  `tests/formal/register_port.sby`, has been run on release 1.0's sources
+  only, not on the patched ones (`doc/verification.rst`).
 - The tile clock pins spread over 25 ps at SS after release 1.0's ECO
   (top-be-13 and top-be-14), where the clock-tree stage's delay cells were
   meant to bring them level.
